@@ -94,7 +94,8 @@ address    name        access fields
 0x8000     COEF        RW*    2,560 words of 64 bits: low half at 0x8000 + 8w, high half at + 4
 ========== =========== ====== ==========================================================
 
-All registers reset to 0 with ``rst_n``. The counters wrap at ``2^32`` and are
+All registers reset to 0 with ``rst_n``. A RES_SHIFT above 47 gives fields
+of 0, since a residual has at most 46 bits. The counters wrap at ``2^32`` and are
 cleared only by ``rst_n``.
 
 RW* marks configuration: a write is accepted only while the block is idle.
@@ -132,7 +133,11 @@ line boundary. Otherwise it keeps taking the line's pixels normally up to and
 including its TLAST and stops there. Pixels of a partly filled half are then
 dropped and counted in DROPPED, and because the line's TLAST went with them,
 one filler result is sent after the results of every earlier pixel, so that
-every result line that was started ends with TLAST. Full halves still run.
+every result line that was started ends with TLAST. The filler is sent
+whenever pixels are dropped, even when all of them belong to one line, which
+then consists of the filler alone. A framing-error slot among the dropped
+pixels counts as a dropped pixel and gets no filler of its own. Full halves
+still run.
 
 While stopped, the input stage accepts and drops beats (``s_axis_tready`` is
 1), keeping track of line boundaries.

@@ -1,0 +1,70 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan found four more cases. Every fault below was fixed in the specification
+before the RTL was written. The last column names the bench run
+(``+test=NAME``) or flow run that covers the case.
+
+First review
+------------
+
+== ========================================================= ======== ============================================================= ==========================
+#  failing case                                              severity fix                                                           covered by
+== ========================================================= ======== ============================================================= ==========================
+1  Output held off for two group times. Group N starts       serious  A group starts only when every result register is free. A     backpressure
+   while N-1's residuals are still in flight, and at N's              norm slice keeps its snapshots until its result register
+   end its residuals overwrite N-1's undelivered ones.                is free. At most two groups' results wait.
+2  At line rate a group is followed by idle cycles. Gates    serious  Each gate enable is "running, or drain count not zero".       line_rate
+   driven by the run state alone stop the lanes and norm              Result registers are clocked whenever a move or the
+   slices before the last dump and move.                              compare unit needs them.
+3  Partial group (ECO), 1,020-pixel line with eight lanes:   serious  TLAST returns the lane counter to 0 and closes the half. A    ECO bench runs (lines of
+   the next line's first pixel lands in an empty lane of              lane-valid bit travels with each pixel. The compare unit      1,020, 1,023 and 1)
+   the running partial group.                                         skips empty lanes.
+4  Back-to-back groups: group k+1's ``z_0`` dump follows     minor    Snapshot ``E_z`` after row 127 and form both residuals from   workload
+   group k's ``p_11`` by one cycle, so a residual formed              the three snapshots.
+   late reads the new ``E_z``.
+5  A 32-bit host write to a coefficient word with the bit    minor    The low half is staged and the high-half write writes the     coef_halves
+   masks tied high overwrites the other half.                         whole word.
+6  Core reset alone at band 57 leaves the input stage        serious  After a core reset the input stage drops beats through the    reset_core, framing
+   misaligned for good.                                               next TLAST. A TLAST on another band than 127 sets a sticky
+                                                                      framing error.
+7  Disable after a 1,023-pixel line: seven pixels wait in    serious  Idle is defined. On disable the input stage stops at TLAST,   disable
+   a half for ever.                                                   drops the partial half and counts it.
+8  Core reset during an AHB read in its wait states: the     serious  An AHB-side core-ready flag. A waiting read and every new     reset_core
+   read return is destroyed and HREADYOUT stays low.                  transfer end with ERROR.
+9  Shift, threshold or mean bank written mid-group.          serious  Configuration and memories are written only while idle.       config_busy
+                                                                      Other writes are dropped with a sticky bit.
+10 A clipped band or dump makes ``E_bt`` exceed ``E_z``,     minor    Bit 30 marks saturation anywhere in the pixel's path.         clip
+   the pixel is flagged and nothing says why.
+11 Four 740 x 385 um tiles a side leave no room for the      serious  Tiles of about 700 x 330 um with a band at mid-height on      floorplan run, CI
+   input, mean, compare and output units.                             each side.                                                    floorplan check
+12 Utilization basis: the core was sized on post-repair      serious  Utilization is macros plus standard cells at floorplan over   first synthesis and
+   area, so the drawn floorplan does not fit.                         the core. First cut 2,240 x 1,495 um.                         floorplan run
+13 The far endpoints of the sequencer loop: C0 and C4        minor    Read address and enables are computed a cycle ahead and       placed timing at the slow
+   control pins are about 1.4 mm away and ``A_MEN`` needs             registered in each channel. Hold figures corrected.           corner, hold after route
+   positive setup.
+== ========================================================= ======== ============================================================= ==========================
+
+Second review
+-------------
+
+== ========================================================= ======== ============================================================= ==========================
+#  failing case                                              severity fix                                                           covered by
+== ========================================================= ======== ============================================================= ==========================
+14 Idle ignored the input stage. With pixels arriving at     serious  Idle also requires the input stage stopped with no partial    disable
+   line rate and a disable in mid-line, idle read 1 in the            half, no full half and an empty pipeline. A disable at a
+   gap between groups, and a coefficient reload landed in             line boundary stops the input stage at once.
+   the middle of the line.
+15 Each reset changed crossing state asynchronously under    serious  Each domain is reset only by its own synchronized reset and   reset_core, reset_ahb,
+   the other, running domain: HREADYOUT and HRESP could               learns of the other's through a synchronizer, clearing its    reset_both
+   change inside the master's budget, or a coefficient                side of the crossing on its own clock. Minimum reset length
+   write could land with a wrong word.                                is 8 hclk periods.
+16 Norm slices' clock stopped with residuals still waiting   serious  The norm slices' gate enable is also held while a norm        backpressure
+   when the output was blocked for more than two group                slice holds snapshots that have not moved.
+   times at the end of an acquisition.
+17 Pixels dropped on disable took the line's TLAST with      serious  A filler result (``0x00000001`` with TLAST, which no real     disable, framing
+   them, so two result lines merged. A TLAST on a wrong               pixel gives) ends the line. A framing-error pixel keeps its
+   band did the same.                                                 slot and its result is the filler.
+== ========================================================= ======== ============================================================= ==========================

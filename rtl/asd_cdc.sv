@@ -1,10 +1,9 @@
 // Crossing between the AHB slave (hclk) and the registers (clk). Commands pass
 // through a four-entry FIFO with Gray pointers, and a read returns its data in
-// a core-side register announced by a toggle. The core side owns the link:
-// after its own reset, or once it sees the AHB side in reset and has finished
-// the command in progress, it clears its side and raises core_ready, and the
-// AHB side answers with ahb_ready. Neither reset touches the other domain, so
-// every flip-flop changes only on its own clock edge.
+// a core-side register announced by a toggle. The core side owns the link: after
+// its own reset, or after an AHB reset once the command in progress is done, it
+// clears its side and raises core_ready, and the AHB side answers with
+// ahb_ready. Each domain learns of the other's reset only through these flags.
 //
 // The registers see one command at a time on cmd_valid, held with cmd_write,
 // cmd_addr and cmd_wdata until cmd_ready. Commands come in AHB order, and a
@@ -54,7 +53,7 @@ module asd_cdc (
   logic       ahb_ready;
   logic       rsp_toggle;
 
-  // ---------------------------------------------------------------- hclk side
+  // hclk side
 
   // Core state seen from hclk
   logic [2:0] read_gray_sync;
@@ -150,7 +149,7 @@ module asd_cdc (
 
   assign read_done = toggle_delay1 ^ toggle_delay2;
 
-  // ----------------------------------------------------------------- clk side
+  // clk side
 
   // AHB state seen from clk
   // ahb_ready resets to 1 here, so after a core reset the link is requested
@@ -258,9 +257,9 @@ module asd_cdc (
   end
 
   // Read data
-  // A response that arrives after the AHB side has left flips the toggle
-  // while core_ready is already low, and the drain then clears it, so the
-  // return is dropped without a check of its own.
+  // A read that the AHB side has given up is still answered here, but the
+  // drain that follows clears the toggle before the link returns, so the
+  // answer is never seen on the AHB side.
   logic response_clk;
 
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -43,8 +43,8 @@ module asd_tb;
   // Ports
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        hresetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        hresetn = 1'b1;
   logic [15:0] s_axis_tdata = '0;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tlast = 1'b0;
@@ -403,7 +403,7 @@ module asd_tb;
       if (ahb_in_reset) begin
         if (hreadyout !== 1'b1 || hresp !== 1'b0)
           fail($sformatf("AHB in reset: hreadyout=%b hresp=%b, expected 1 and 0", hreadyout, hresp));
-      end else if ($isunknown({readyout, response})) begin
+      end else if ($isunknown(readyout) || $isunknown(response)) begin
         fail($sformatf("AHB response unknown: hreadyout=%b hresp=%b", readyout, response));
       end
 
@@ -681,7 +681,7 @@ module asd_tb;
 
   // The priming line is sent while disabled, so the input stage has just seen TLAST when it is enabled.
   task automatic prime_and_enable();
-    for (int band = 0; band < BANDS; band++) queue_beat(band == BANDS - 1, random_word() % 16'hFFFF);
+    for (int band = 0; band < BANDS; band++) queue_beat(band == BANDS - 1, 16'(random_word()));
     wait_beats(beat_total, 20 * BANDS);
     set_enable(1'b1);
   endtask
@@ -757,9 +757,11 @@ module asd_tb;
     resets_applied++;
   endtask
 
+  // Both resets fall after time 0, so that every asynchronous reset sees an edge whatever the start state.
   task automatic power_on();
     logic [31:0] value;
     int          cycles;
+    #(DRIVE_DELAY_NS);
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (10) @(posedge hclk);
@@ -1138,7 +1140,6 @@ module asd_tb;
 
   task automatic test_config_busy();
     int          line;
-    logic [31:0] value;
     setup_case("workload");
     prime_and_enable();
     line = case_line_end(1);
@@ -1334,9 +1335,7 @@ module asd_tb;
     logic [31:0] high [8];
     int          spread [8];
     logic [15:0] error_address [14];
-    logic [31:0] value;
     int unsigned id;
-    logic [1:0]  response;
     foreach (low[index]) begin
       low[index] = random_word();
       high[index] = random_word();

@@ -98,15 +98,17 @@ All registers reset to 0 with ``rst_n``. A RES_SHIFT above 47 gives fields
 of 0, since a residual has at most 46 bits. The counters wrap at ``2^32`` and are
 cleared only by ``rst_n``.
 
-RW* marks configuration: a write is accepted only while the block is idle.
+Writes to read-only registers and fields complete with OKAY and have no
+effect. RW* marks configuration: a write is accepted only while the block is idle.
 At any other time the write is dropped and sets STATUS.ACCESS_DROPPED. A read
 of MEAN or COEF while the block is not idle returns 0 and sets ACCESS_DROPPED
 too. Configuration registers read back at any time.
 
 A write to a COEF low half only stages its data. A write to a high half writes
 the whole 64-bit word ``w``: the high half from this write and the low half
-from the staging register, which holds the last low half written, whatever its
-address. So writing the low half first and then the high half stores both;
+from the staging register, which holds the last low half accepted, whatever
+its address. A dropped low-half write leaves the staging register unchanged,
+and ``rst_n`` clears it. So writing the low half first and then the high half stores both;
 writing the high half first stores it with the older staged low half, and the
 new low half waits for the next high-half write. A read of either half reads
 the memory, not the staging register.
@@ -145,7 +147,9 @@ While stopped, the input stage accepts and drops beats (``s_axis_tready`` is
 Framing errors
 ~~~~~~~~~~~~~~
 
-A TLAST on any band but 127 sets STATUS.FRAMING_ERROR. The incomplete pixel
+A TLAST on any band but 127 of a line that the input stage takes sets
+STATUS.FRAMING_ERROR. Lines that are dropped (while stopped, or while
+realigning after ``rst_n``) never set it. The incomplete pixel
 keeps its lane slot, its result is a filler word with TLAST, and the next beat
 is band 0 of a new line.
 
@@ -203,8 +207,12 @@ Each reset is released through a two-stage synchronizer, so its domain leaves
 reset on the second rising edge of its clock after the pin rises. The AHB
 master must keep HTRANS at IDLE until then, as the system reset controller
 does for every AHB slave. The first AHB transfer after ``hresetn`` is accepted
-once the crossing is ready again, about six hclk cycles after the pin rises.
-Until then, and whenever the core is in reset, transfers end with ERROR.
+once the crossing is ready again, at most eight hclk cycles after the pin
+rises. Until then, and whenever the core is in reset, transfers end with
+ERROR. After ``rst_n`` falls, OKAY can still be given up to the third hclk edge,
+and a read waiting for its data ends with ERROR by the fifth. After ``rst_n``
+rises, the AHB port accepts transfers again within twelve hclk cycles and
+``s_axis_tready`` rises within eight clk cycles.
 
 After ``rst_n`` the input stage cannot know where the stream stands, so it
 accepts and drops beats up to and including the next TLAST, and is enabled

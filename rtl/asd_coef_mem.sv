@@ -150,9 +150,8 @@ module asd_coef_mem (
 
   // Macro and field select. The select follows the captures: the macro last
   // captured gives the word, and the field counts from 0 at each capture.
-  logic [4:0]  word_select;
-  logic [1:0]  field;
-  logic [63:0] word;
+  logic [4:0] word_select;
+  logic [1:0] field;
 
   always_ff @(posedge coef_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,29 +167,52 @@ module asd_coef_mem (
     end
   end
 
-  always_comb begin
-    word = 64'd0;
-    for (int m = 0; m < 5; m++) begin
-      word = word | (capture[m] & {64{word_select[m]}});
-    end
+  // Each macro's field is picked next to its capture register, so only 16
+  // bits a channel travel to the coefficient register. Taking the whole
+  // 64-bit words out of the channels first overflowed global routing there.
+  logic [15:0] macro_field [5];
+  logic [15:0] channel_a_field;
+  logic [15:0] channel_b_field;
+  logic [15:0] channel_c_field;
+
+  for (genvar m = 0; m < 5; m++) begin : g_field
+    assign macro_field[m] = capture[m][16*field +: 16] & {16{word_select[m]}};
   end
+
+  assign channel_a_field = macro_field[0] | macro_field[1];
+  assign channel_b_field = macro_field[2] | macro_field[3];
+  assign channel_c_field = macro_field[4];
 
   always_ff @(posedge coef_clk) begin
-    coefficient <= word[16*field +: 16];
+    coefficient <= channel_a_field | channel_b_field | channel_c_field;
   end
 
-  // Host read return, three cycles after the request
-  logic [2:0] host_read_delay;
+  // Host read return. The word leaves one field a cycle through the
+  // coefficient register, and the first three fields are collected here.
+  logic [6:0]  host_read_delay;
+  logic        host_fields_clk;
+  logic [47:0] host_fields;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_read_delay <= 3'd0;
+      host_read_delay <= 7'd0;
     end else begin
-      host_read_delay <= {host_read_delay[1:0], host_req && !host_write};
+      host_read_delay <= {host_read_delay[5:0], host_req && !host_write};
     end
   end
 
-  assign host_rdata  = word;
-  assign host_rvalid = host_read_delay[2];
+  clock_gate u_host_fields_gate (
+    .clk         (clk),
+    .enable      (|host_read_delay[5:3]),
+    .test_enable (scan_en),
+    .gated_clk   (host_fields_clk)
+  );
+
+  always_ff @(posedge host_fields_clk) begin
+    host_fields <= {coefficient, host_fields[47:16]};
+  end
+
+  assign host_rdata  = {coefficient, host_fields};
+  assign host_rvalid = host_read_delay[6];
 
 endmodule

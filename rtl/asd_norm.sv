@@ -1,9 +1,10 @@
 // Norm slice of one lane. Every row total from the lane is rounded and
-// saturated to 20 bits, squared in two steps and added to a 48-bit energy,
-// which is copied to E_z after row 127, to E_b after p_7 and to E_bt after
-// p_11. Once the result register is free, both residuals are formed from the
-// copies in turn, rounded by a bit-serial shift and written with the pixel's
-// flags into the result register, so the next group can run meanwhile.
+// saturated to 20 bits and queued, and the square of each queued value is
+// added over six cycles, two radix-4 Booth digits a cycle, into a 47-bit sum
+// that counts E_z up and the projection energies down, so that it holds r_b
+// after p_7 and r_bt after p_11. Both residuals are copied there and, once
+// the result register is free, rounded by shifting the copies in place and
+// written with the pixel's flags into the result register.
 module asd_norm (
   input  logic               clk,
   input  logic               norm_clk,
@@ -32,32 +33,99 @@ module asd_norm (
   output logic [14:0]        result_bt
 );
 
-  // Stage valids
-  logic valid_dump;
-  logic valid_square;
-  logic valid_energy;
-  logic pending;
+  // Queued value kinds
+  localparam logic [1:0] WHITEN  = 2'd0;
+  localparam logic [1:0] PROJECT = 2'd1;
+  localparam logic [1:0] LAST_B  = 2'd2;
+  localparam logic [1:0] LAST_BT = 2'd3;
 
-  // Round and saturate. The shift keeps one guard bit below the result, so
-  // that half-up rounding is an increment and one more halving.
-  logic signed [40:0] scaled;
+  // At a group boundary z_0 follows p_11 by one cycle and z_1 to z_3 come 2,
+  // 3 and 4 cycles apart, so four entries are in use (one in service) when
+  // z_3 arrives. Inside a group the queue holds at most three.
+  localparam int DEPTH = 4;
+
+  // The flow maps every + to a prefix adder of about twice the size of a
+  // ripple chain, and ripple chains meet the clock here, so the adders of
+  // this unit are spelt out.
+  function automatic logic [21:0] increment_22(input logic [21:0] value, input logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 22; i++) begin
+      increment_22[i] = value[i] ^ carry;
+      carry           = value[i] && carry;
+    end
+  endfunction
+
+  // Round and saturate. The shift keeps one guard bit below the result, and
+  // half-up rounding adds it. The bits above the result are checked in the
+  // accumulator itself, which saves the upper half of the shifter. The
+  // shifter takes its largest step first, which maps smaller.
+  logic [40:0]        shift_16;
+  logic [40:0]        shift_8;
+  logic [40:0]        shift_4;
+  logic [40:0]        shift_2;
+  logic [40:0]        scaled;
+  logic [21:0]        guarded;
   logic               sign;
   logic               upper_uniform;
-  logic [22:0]        incremented;
-  logic [21:0]        rounded;
   logic               fits;
-
-  assign scaled        = $signed({accumulator, 1'b0}) >>> dump_shift;
-  assign sign          = accumulator[39];
-  assign upper_uniform = scaled[40:21] == {20{sign}};
-  assign incremented   = {scaled[21], scaled[21:0]} + 23'd1;
-  assign rounded       = incremented[22:1];
-  assign fits          = upper_uniform && (rounded[21:19] == 3'b000 || rounded[21:19] == 3'b111);
-
-  logic               dump_clk;
+  logic [19:0]        rounded;
   logic signed [19:0] dump_value;
   logic               dump_clipped;
-  logic [2:0]         kind_dump;
+  logic [1:0]         dump_kind_code;
+
+  assign sign     = accumulator[39];
+  assign shift_16 = dump_shift[4] ? {{16{sign}}, accumulator[39:15]} : {accumulator, 1'b0};
+  assign shift_8  = dump_shift[3] ? {{8{sign}}, shift_16[40:8]} : shift_16;
+  assign shift_4  = dump_shift[2] ? {{4{sign}}, shift_8[40:4]} : shift_8;
+  assign shift_2  = dump_shift[1] ? {{2{sign}}, shift_4[40:2]} : shift_4;
+  assign scaled   = dump_shift[0] ? {sign, shift_2[40:1]} : shift_2;
+  assign guarded  = scaled[21:0];
+
+  always_comb begin
+    upper_uniform = 1'b1;
+    for (int j = 20; j < 39; j++) begin
+      if (j >= 20 + int'(dump_shift) && accumulator[j] != sign) begin
+        upper_uniform = 1'b0;
+      end
+    end
+  end
+
+  // The rounded value fits when the guarded one lies in [-2^20 - 1, 2^20 - 2]
+  assign fits         = upper_uniform && guarded[21] == (guarded[20] || (&guarded[19:0]));
+  assign rounded      = 20'(increment_22(22'(guarded[20:1]), guarded[0]));
+  assign dump_clipped = !fits;
+
+  always_comb begin
+    if (fits) begin
+      dump_value = rounded;
+    end else if (sign) begin
+      dump_value = 20'sh80000;
+    end else begin
+      dump_value = 20'sh7ffff;
+    end
+  end
+
+  always_comb begin
+    if (!dump_kind[1]) begin
+      dump_kind_code = WHITEN;
+    end else if (!dump_kind[0]) begin
+      dump_kind_code = PROJECT;
+    end else if (!dump_kind[2]) begin
+      dump_kind_code = LAST_B;
+    end else begin
+      dump_kind_code = LAST_BT;
+    end
+  end
+
+  // Pixel flags, taken with p_7 while the group's half is still held, and
+  // the dump clip flag of the group, taken with p_11
+  logic dump_clk;
+  logic group_clipped;
+  logic snap_last;
+  logic snap_input_sat;
+  logic snap_fill;
+  logic snap_dump_sat;
 
   clock_gate u_dump_gate (
     .clk         (norm_clk),
@@ -66,230 +134,355 @@ module asd_norm (
     .gated_clk   (dump_clk)
   );
 
-  always_ff @(posedge dump_clk) begin
-    if (fits) begin
-      dump_value <= rounded[19:0];
-    end else if (sign) begin
-      dump_value <= 20'sh80000;
-    end else begin
-      dump_value <= 20'sh7ffff;
-    end
-    dump_clipped <= !fits;
-    kind_dump    <= dump_kind;
-  end
-
-  // Square in parts: with d = h * 2^10 + l, d^2 = h^2 * 2^20 + h*l * 2^11 + l^2
-  logic signed [9:0]  high;
-  logic [9:0]         low;
-  logic signed [19:0] high_square_full;
-  logic signed [20:0] cross_term_full;
-
-  assign high             = dump_value[19:10];
-  assign low              = dump_value[9:0];
-  assign high_square_full = high * high;
-  assign cross_term_full       = high * $signed({1'b0, low});
-
-  logic               square_clk;
-  logic [18:0]        high_square;
-  logic signed [19:0] cross_term;
-  logic [19:0]        low_square;
-  logic               square_clipped;
-  logic [2:0]         kind_square;
-
-  clock_gate u_square_gate (
-    .clk         (norm_clk),
-    .enable      (valid_dump),
-    .test_enable (scan_en),
-    .gated_clk   (square_clk)
-  );
-
-  always_ff @(posedge square_clk) begin
-    high_square    <= high_square_full[18:0];
-    cross_term          <= cross_term_full[19:0];
-    low_square     <= low * low;
-    square_clipped <= dump_clipped;
-    kind_square    <= kind_dump;
-  end
-
-  // Energy. A sum restarts after row 127 and after p_11; the dump clip flag
-  // of the pixel restarts after p_11 only.
-  logic        energy_clk;
-  logic [47:0] energy;
-  logic [47:0] square;
-  logic        restart_sum;
-  logic        restart_group;
-  logic        group_clipped;
-  logic [2:0]  kind_energy;
-
-  assign square = {9'd0, high_square, 20'd0} + 48'($signed({cross_term, 11'd0})) + {28'd0, low_square};
-
-  clock_gate u_energy_gate (
-    .clk         (norm_clk),
-    .enable      (valid_square),
-    .test_enable (scan_en),
-    .gated_clk   (energy_clk)
-  );
-
-  always_ff @(posedge energy_clk or negedge rst_n) begin
+  always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart_sum   <= 1'b1;
-      restart_group <= 1'b1;
+      group_clipped <= 1'b0;
+    end else if (dump_kind_code == LAST_BT) begin
+      group_clipped <= 1'b0;
     end else begin
-      restart_sum   <= kind_square[0] && (!kind_square[1] || kind_square[2]);
-      restart_group <= kind_square[0] && kind_square[2];
+      group_clipped <= group_clipped || dump_clipped;
     end
   end
 
-  always_ff @(posedge energy_clk) begin
-    energy        <= (restart_sum ? 48'd0 : energy) + square;
-    group_clipped <= (restart_group ? 1'b0 : group_clipped) || square_clipped;
-    kind_energy   <= kind_square;
+  always_ff @(posedge dump_clk) begin
+    if (dump_kind_code == LAST_B) begin
+      snap_last      <= group_last;
+      snap_input_sat <= group_sat;
+      snap_fill      <= group_fill;
+    end
+    if (dump_kind_code == LAST_BT) begin
+      snap_dump_sat <= group_clipped || dump_clipped;
+    end
+  end
+
+  // Queue. Entry 0 is the value in service, and the others move down when
+  // it leaves.
+  logic [2:0] count;
+  logic       push;
+  logic       pop;
+  logic [2:0] step;
+
+  assign push = dump;
+  assign pop  = count != 3'd0 && step == 3'd5;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic               enable;
+    logic               entry_clk;
+    logic signed [19:0] value;
+    logic [1:0]         kind;
+
+    if (e < DEPTH - 1) begin : g_shift
+      assign enable = pop ? (e + 1 < count || (push && e + 1 == count)) : (push && e == count);
+    end else begin : g_tail
+      assign enable = push && (pop ? e + 1 == count : e == count);
+    end
+
+    clock_gate u_entry_gate (
+      .clk         (norm_clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (e < DEPTH - 1) begin : g_move
+      always_ff @(posedge entry_clk) begin
+        if (pop && e + 1 < count) begin
+          value <= g_entry[e+1].value;
+          kind  <= g_entry[e+1].kind;
+        end else begin
+          value <= dump_value;
+          kind  <= dump_kind_code;
+        end
+      end
+    end else begin : g_load
+      always_ff @(posedge entry_clk) begin
+        value <= dump_value;
+        kind  <= dump_kind_code;
+      end
+    end
   end
 
   always_ff @(posedge norm_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_dump   <= 1'b0;
-      valid_square <= 1'b0;
-      valid_energy <= 1'b0;
+      count <= 3'd0;
+      step  <= 3'd0;
     end else begin
-      valid_dump   <= dump;
-      valid_square <= valid_dump;
-      valid_energy <= valid_square;
+      count <= count + 3'(push) - 3'(pop);
+      if (pop) begin
+        step <= 3'd0;
+      end else if (count != 3'd0) begin
+        step <= step + 3'd1;
+      end
     end
   end
 
-  // Snapshots
-  logic        take_z;
-  logic        take_b;
-  logic        take_bt;
-  logic        snap_z_clk;
-  logic        snap_b_clk;
-  logic        snap_bt_clk;
-  logic [47:0] snap_z;
-  logic [47:0] snap_b;
-  logic [47:0] snap_bt;
-  logic        snap_last;
-  logic        snap_input_sat;
-  logic        snap_fill;
-  logic        snap_dump_sat;
-
-  assign take_z  = valid_energy && kind_energy[0] && !kind_energy[1];
-  assign take_b  = valid_energy && kind_energy[0] && kind_energy[1] && !kind_energy[2];
-  assign take_bt = valid_energy && kind_energy[0] && kind_energy[2];
-
-  clock_gate u_snap_z_gate (
-    .clk         (norm_clk),
-    .enable      (take_z),
-    .test_enable (scan_en),
-    .gated_clk   (snap_z_clk)
-  );
-
-  clock_gate u_snap_b_gate (
-    .clk         (norm_clk),
-    .enable      (take_b),
-    .test_enable (scan_en),
-    .gated_clk   (snap_b_clk)
-  );
-
-  clock_gate u_snap_bt_gate (
-    .clk         (norm_clk),
-    .enable      (take_bt),
-    .test_enable (scan_en),
-    .gated_clk   (snap_bt_clk)
-  );
-
-  // The pixel flags are stable while the group's half is held, which lasts
-  // well past row 127, so they are taken with E_z.
-  always_ff @(posedge snap_z_clk) begin
-    snap_z         <= energy;
-    snap_last      <= group_last;
-    snap_input_sat <= group_sat;
-    snap_fill      <= group_fill;
+  // Queue never overflows
+  always_ff @(posedge norm_clk) begin
+    if (rst_n) begin
+      assert (!push || pop || count < 3'(DEPTH));
+    end
   end
 
-  always_ff @(posedge snap_b_clk) begin
-    snap_b <= energy;
+  // Partial products. Step k takes Booth digits 2k and 2k+1 of the value v
+  // and forms 4 * v * digit(2k) + 16 * v * digit(2k+1), which weighs
+  // 2^(4k-2). A projection subtracts, so its digits change sign. A negative
+  // row is its complement plus one. The plus one of the low row fits into a
+  // free bit of the high row, while the one of the high row falls on the
+  // lowest bit of the next step, so it goes in as that step's carry. Step 5
+  // has no digits and only adds the carry of step 4.
+  logic               service;
+  logic [24:0]        extended;
+  logic [4:0]         window;
+  logic               subtract;
+  logic [20:0]        low_row;
+  logic [20:0]        high_row;
+  logic               low_negative;
+  logic               high_negative;
+  logic [25:0]        low_operand;
+  logic [25:0]        high_operand;
+  logic [25:0]        partial_sum;
+  logic               partial_clk;
+  logic signed [25:0] partial;
+  logic               carry_next;
+  logic               partial_valid;
+  logic [2:0]         partial_step;
+  logic [1:0]         partial_kind;
+
+  assign service  = count != 3'd0;
+  assign extended = {{4{g_entry[0].value[19]}}, g_entry[0].value, 1'b0};
+  assign subtract = g_entry[0].kind != WHITEN;
+
+  always_comb begin
+    window = extended[4:0];
+    for (int k = 1; k < 6; k++) begin
+      if (step == 3'(k)) begin
+        window = extended[4*k +: 5];
+      end
+    end
   end
 
-  always_ff @(posedge snap_bt_clk) begin
-    snap_bt       <= energy;
-    snap_dump_sat <= group_clipped;
-  end
+  function automatic logic [21:0] booth_row(input logic [2:0] bits, input logic signed [19:0] value,
+                                            input logic negate);
+    logic one;
+    logic two;
+    logic [20:0] row;
+    one = bits[1] ^ bits[0];
+    two = bits[2] ? !(bits[1] || bits[0]) : bits[1] && bits[0];
+    if (two) begin
+      row = {value, 1'b0};
+    end else if (one) begin
+      row = {value[19], value};
+    end else begin
+      row = 21'd0;
+    end
+    booth_row = {(bits[2] ^ negate) && (one || two), row};
+  endfunction
 
-  // Residual move, r_b first, then r_bt
-  logic        moving;
-  logic        move_clk;
-  logic        shifting;
-  logic        phase;
-  logic [5:0]  count;
-  logic [48:0] work;
-  logic [47:0] subtrahend;
-  logic [48:0] difference;
-  logic        field_done;
-  logic        field_clipped;
-  logic [14:0] field_value;
-  logic        write_b;
-  logic        write_bt;
+  assign {low_negative, low_row}   = booth_row(window[2:0], g_entry[0].value, subtract);
+  assign {high_negative, high_row} = booth_row(window[4:2], g_entry[0].value, subtract);
+  assign low_operand               = {{3{low_row[20] ^ low_negative}}, low_row ^ {21{low_negative}}, 2'b00};
+  assign high_operand              = {high_row[20] ^ high_negative, high_row ^ {21{high_negative}}, 1'b0, low_negative,
+                                      2'b00};
 
-  assign moving     = pending && !result_valid;
-  assign subtrahend = phase ? snap_bt : snap_b;
-  assign difference = {1'b0, snap_z} - {1'b0, subtrahend};
-  assign field_done = shifting && count == 6'd0;
-  assign write_b    = moving && field_done && !phase;
-  assign write_bt   = moving && field_done && phase;
+  function automatic logic [25:0] ripple_26(input logic [25:0] a, input logic [25:0] b, input logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 26; i++) begin
+      ripple_26[i] = a[i] ^ b[i] ^ carry;
+      carry        = (a[i] && b[i]) || (carry && (a[i] ^ b[i]));
+    end
+  endfunction
 
-  clock_gate u_move_gate (
+  assign partial_sum = ripple_26(low_operand, high_operand, carry_next);
+
+  clock_gate u_partial_gate (
     .clk         (norm_clk),
-    .enable      (moving),
+    .enable      (service),
     .test_enable (scan_en),
-    .gated_clk   (move_clk)
+    .gated_clk   (partial_clk)
   );
 
-  always_ff @(posedge move_clk or negedge rst_n) begin
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shifting <= 1'b0;
-      phase    <= 1'b0;
-    end else if (field_done) begin
-      shifting <= 1'b0;
-      phase    <= !phase;
+      carry_next <= 1'b0;
     end else begin
-      shifting <= 1'b1;
+      carry_next <= high_negative;
     end
   end
 
-  // A negative difference is clamped to zero. The residual carries one guard
-  // bit, so after RES_SHIFT halvings the rounded field is (work + 1) / 2.
-  always_ff @(posedge move_clk) begin
-    if (!shifting) begin
-      work  <= difference[48] ? 49'd0 : {difference[47:0], 1'b0};
-      count <= res_shift;
-    end else if (count != 6'd0) begin
-      work  <= work >> 1;
-      count <= count - 6'd1;
+  always_ff @(posedge partial_clk) begin
+    partial      <= partial_sum;
+    partial_step <= step;
+    partial_kind <= g_entry[0].kind;
+  end
+
+  always_ff @(posedge norm_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= service;
     end
   end
 
-  assign field_clipped = (|work[48:16]) || ((&work[15:1]) && work[0]);
-  assign field_value   = field_clipped ? 15'h7fff : work[15:1] + 15'(work[0]);
+  // Residual sum. It is split at bit 18 with the carry between the halves
+  // held for one cycle. Step 5 adds nothing below bit 18, so the carry is
+  // spent by the end of every value and the sum is exact there.
+  logic               sum_clk;
+  logic signed [46:0] sum;
+  logic               sum_carry;
+  logic               fresh;
+  logic [46:0]        addend;
+  logic [46:0]        base;
+  logic [18:0]        low_sum;
+  logic [28:0]        high_sum;
+  logic [46:0]        next_sum;
+  logic               value_done;
+  logic               take_b;
+  logic               take_bt;
+
+  always_comb begin
+    addend = 47'($signed(partial[25:2]));
+    for (int k = 1; k < 6; k++) begin
+      if (partial_step == 3'(k)) begin
+        addend = 47'($signed(partial)) << (4 * k - 2);
+      end
+    end
+  end
+
+  function automatic logic [29:0] ripple_29(input logic [28:0] a, input logic [28:0] b, input logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 29; i++) begin
+      ripple_29[i] = a[i] ^ b[i] ^ carry;
+      carry        = (a[i] && b[i]) || (carry && (a[i] ^ b[i]));
+    end
+    ripple_29[29] = carry;
+  endfunction
+
+  assign base       = fresh ? 47'd0 : sum;
+  assign low_sum    = 19'(ripple_29({11'd0, base[17:0]}, {11'd0, addend[17:0]}, 1'b0));
+  assign high_sum   = 29'(ripple_29(base[46:18], addend[46:18], sum_carry));
+  assign next_sum   = {high_sum, low_sum[17:0]};
+  assign value_done = partial_valid && partial_step == 3'd5;
+  assign take_b     = value_done && partial_kind == LAST_B;
+  assign take_bt    = value_done && partial_kind == LAST_BT;
+
+  clock_gate u_sum_gate (
+    .clk         (norm_clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh     <= 1'b1;
+      sum_carry <= 1'b0;
+    end else begin
+      fresh     <= take_bt;
+      sum_carry <= low_sum[18];
+    end
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum <= next_sum;
+  end
+
+  // Residual copies with a guard bit. While moving, both shift right once a
+  // cycle for RES_SHIFT cycles, so the rounded field is (copy + 1) / 2.
+  logic        pending;
+  logic        moving;
+  logic        shifting;
+  logic        write;
+  logic        copy_b_clk;
+  logic        copy_bt_clk;
+  logic [47:0] copy_b;
+  logic [47:0] copy_bt;
+  logic [5:0]  count_down;
+
+  assign moving   = pending && !result_valid;
+  assign shifting = moving && count_down != 6'd0;
+  assign write    = moving && count_down == 6'd0;
+
+  clock_gate u_copy_b_gate (
+    .clk         (norm_clk),
+    .enable      (take_b || shifting),
+    .test_enable (scan_en),
+    .gated_clk   (copy_b_clk)
+  );
+
+  clock_gate u_copy_bt_gate (
+    .clk         (norm_clk),
+    .enable      (take_bt || shifting),
+    .test_enable (scan_en),
+    .gated_clk   (copy_bt_clk)
+  );
+
+  always_ff @(posedge copy_b_clk) begin
+    if (take_b) begin
+      copy_b <= {next_sum, 1'b0};
+    end else begin
+      copy_b <= {copy_b[47], copy_b[47:1]};
+    end
+  end
+
+  always_ff @(posedge copy_bt_clk) begin
+    if (take_bt) begin
+      copy_bt    <= {next_sum, 1'b0};
+      count_down <= res_shift;
+    end else begin
+      copy_bt    <= {copy_bt[47], copy_bt[47:1]};
+      count_down <= count_down - 6'd1;
+    end
+  end
 
   always_ff @(posedge norm_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (take_bt) begin
       pending <= 1'b1;
-    end else if (write_bt) begin
+    end else if (write) begin
       pending <= 1'b0;
     end
   end
 
   assign holding = pending;
 
+  // Copies are never retaken while they wait or move, since a group starts
+  // only when every result register is free.
+  always_ff @(posedge norm_clk) begin
+    if (rst_n) begin
+      assert (!(take_b || take_bt) || !pending);
+    end
+  end
+
+  // Fields: a negative residual gives 0, an overflow the largest field
+  logic        clipped_b;
+  logic        clipped_bt;
+  logic [14:0] field_b;
+  logic [14:0] field_bt;
+
+  function automatic logic [15:0] field(input logic [47:0] copy);
+    logic clipped;
+    clipped = !copy[47] && ((|copy[46:16]) || ((&copy[15:1]) && copy[0]));
+    if (copy[47]) begin
+      field = 16'd0;
+    end else if (clipped) begin
+      field = {1'b1, 15'h7fff};
+    end else begin
+      field = {1'b0, 15'(increment_22(22'(copy[15:1]), copy[0]))};
+    end
+  endfunction
+
+  assign {clipped_b, field_b}   = field(copy_b);
+  assign {clipped_bt, field_bt} = field(copy_bt);
+
   // Result register
   logic result_clk;
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (write_b || write_bt || result_take),
+    .enable      (write || result_take),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -297,7 +490,7 @@ module asd_norm (
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-    end else if (write_bt) begin
+    end else if (write) begin
       result_valid <= 1'b1;
     end else if (result_take) begin
       result_valid <= 1'b0;
@@ -305,13 +498,10 @@ module asd_norm (
   end
 
   always_ff @(posedge result_clk) begin
-    if (write_b) begin
-      result_b   <= field_value;
-      result_sat <= field_clipped;
-    end
-    if (write_bt) begin
-      result_bt   <= field_value;
-      result_sat  <= result_sat || field_clipped || snap_input_sat || snap_dump_sat;
+    if (write) begin
+      result_b    <= field_b;
+      result_bt   <= field_bt;
+      result_sat  <= clipped_b || clipped_bt || snap_input_sat || snap_dump_sat;
       result_last <= snap_last;
       result_fill <= snap_fill;
     end

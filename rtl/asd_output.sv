@@ -22,7 +22,8 @@ module asd_output (
 
   // Entries
   logic        head_valid;
-  logic [32:0] head;
+  logic        head_last;
+  logic [31:0] head;
   logic        tail_valid;
   logic [32:0] tail;
   logic        push;
@@ -52,17 +53,26 @@ module asd_output (
     end
   end
 
+  // TLAST is a control output, so it has a known value from reset on
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_last <= 1'b0;
+    end else if (head_load) begin
+      head_last <= tail_valid ? tail[32] : word_last;
+    end
+  end
+
   always_ff @(posedge buffer_clk) begin
     if (head_load) begin
-      head <= tail_valid ? tail : {word_last, word_data};
+      head <= tail_valid ? tail[31:0] : word_data;
     end else if (push) begin
       tail <= {word_last, word_data};
     end
   end
 
   assign m_axis_tvalid = head_valid;
-  assign m_axis_tdata  = head[31:0];
-  assign m_axis_tlast  = head[32];
+  assign m_axis_tdata  = head;
+  assign m_axis_tlast  = head_last;
   assign empty         = !head_valid && !tail_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

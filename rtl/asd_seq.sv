@@ -45,11 +45,13 @@ module asd_seq #(
   // Cycles that each gated unit keeps its clock after the last position of a
   // group. Lanes: the final dump leaves the lane stage of the broadcast 7
   // cycles later and must be cleared one edge after. Norm slices: the p_11
-  // snapshot is taken 11 edges later, and from then on the holding flag keeps
-  // the clock. Coefficients: the last coefficient is registered 3 edges later.
+  // residual copy is taken 15 edges later, after the queue and the six steps
+  // of its square, and from then on the holding flag keeps the clock.
+  // Coefficients: the last coefficient is registered 3 edges later, and a
+  // host read needs 7 edges to pass its word out one field a cycle.
   localparam logic [3:0] LANE_DRAIN = 4'd8;
-  localparam logic [3:0] NORM_DRAIN = 4'd12;
-  localparam logic [3:0] COEF_DRAIN = 4'd3;
+  localparam logic [4:0] NORM_DRAIN = 5'd16;
+  localparam logic [3:0] COEF_DRAIN = 4'd7;
 
   // Stream position
   logic        running;
@@ -134,7 +136,7 @@ module asd_seq #(
 
   // Drain counters and root gate enables
   logic [3:0] lane_drain;
-  logic [3:0] norm_drain;
+  logic [4:0] norm_drain;
   logic [3:0] coef_drain;
   logic       lane_enable;
   logic       norm_enable;
@@ -146,7 +148,7 @@ module asd_seq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_drain  <= 4'd0;
-      norm_drain  <= 4'd0;
+      norm_drain  <= 5'd0;
       coef_drain  <= 4'd0;
       lane_enable <= 1'b0;
       norm_enable <= 1'b0;
@@ -160,8 +162,8 @@ module asd_seq #(
 
       if (running_next) begin
         norm_drain <= NORM_DRAIN;
-      end else if (norm_drain != 4'd0) begin
-        norm_drain <= norm_drain - 4'd1;
+      end else if (norm_drain != 5'd0) begin
+        norm_drain <= norm_drain - 5'd1;
       end
 
       if (coef_start) begin
@@ -171,7 +173,7 @@ module asd_seq #(
       end
 
       lane_enable <= running_next || lane_drain > 4'd1;
-      norm_enable <= running_next || norm_drain > 4'd1 || (|lane_holding);
+      norm_enable <= running_next || norm_drain > 5'd1 || (|lane_holding);
       coef_enable <= coef_start || coef_drain > 4'd1;
     end
   end
@@ -216,6 +218,6 @@ module asd_seq #(
 
   // The coefficient drain is left out: it ends before the lane drain after a
   // group, and a host read of the coefficients must not clear the idle state.
-  assign pipeline_busy = running || lane_drain != 4'd0 || norm_drain != 4'd0;
+  assign pipeline_busy = running || lane_drain != 4'd0 || norm_drain != 5'd0;
 
 endmodule

@@ -1,0 +1,95 @@
+# Clock arrival spread and insertion delay at the flip-flops, per clock and corner
+# CHECK_ODB=<database after the clock tree> openroad -exit -no_init scripts/clock_skew.tcl
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+# One session a corner
+# The script runs itself once for each corner, because an arrival read back from a pin is the
+# worst over every corner loaded.
+if {![info exists ::env(CHECK_CORNER)]} {
+  set failed 0
+  foreach corner {slow fast} {
+    set ::env(CHECK_CORNER) $corner
+    if {[catch {exec openroad -exit -no_init -threads 4 [info script] 2>@1} output]} { set failed 1 }
+    set lines [lsearch -all -inline [split $output \n] "clock_skew*"]
+    if {[llength $lines] == 0} {
+      set failed 1
+      puts [join [lrange [split $output \n] end-10 end] \n]
+    }
+    puts [join $lines \n]
+  }
+  puts "clock_skew [expr {$failed ? "FAIL" : "PASS"}]: figures above, at the slow and fast corners (the specification sets no skew limit)"
+  exit $failed
+}
+
+# Libraries of one corner
+set corner $::env(CHECK_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $suffix 0].lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_[lindex $suffix 1].lib
+}
+
+# Design, propagated clocks and parasitics
+read_db $::env(CHECK_ODB)
+read_sdc $root/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
+set buffers 0
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} { incr buffers }
+  if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { incr flops }
+}
+if {$buffers == 0} {
+  puts "clock_skew $corner: FAIL, [file tail $::env(CHECK_ODB)] holds no clock tree"
+  exit 1
+}
+
+# Setup skew as the tool reports it, with derate, uncertainty and reconvergence
+with_output_to_variable report { report_clock_skew -setup }
+
+# Nominal arrivals at the flip-flops' clock pins, OCV derate removed
+unset_timing_derate
+set failed 0
+set clocked 0
+foreach clock {clk hclk} {
+  set arrivals {}
+  set names {}
+  set unclocked 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {![string match sg13g2_*df* [get_property [$pin instance] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e9} { incr unclocked; continue }
+    lappend arrivals $arrival
+    lappend names [get_full_name $pin]
+  }
+  incr clocked [llength $arrivals]
+  set skew NA
+  regexp "Clock $clock\n(?:\[^\n\]*\n)*?\\s*(\[-0-9.\]+) setup skew" $report -> skew
+  if {[llength $arrivals] == 0 || $unclocked || $skew eq "NA"} { set failed 1 }
+  set low [tcl::mathfunc::min {*}$arrivals 1e9]
+  set high [tcl::mathfunc::max {*}$arrivals -1e9]
+  set order [lsort -real -indices $arrivals]
+  set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}]
+  puts [format "clock_skew %s %s: %d flip-flops, insertion %.3f to %.3f ns (mean %.3f), arrival spread %.3f ns, report_clock_skew %s ns, %d unclocked, parasitics %s, earliest %s, latest %s" \
+    $corner $clock [llength $arrivals] $low $high $mean [expr {$high - $low}] $skew $unclocked [expr {$routed ? "extracted" : "estimated"}] \
+    [lindex $names [lindex $order 0]] [lindex $names [lindex $order end]]]
+}
+if {$clocked != $flops} {
+  puts "clock_skew $corner: FAIL, [expr {$flops - $clocked}] of $flops flip-flops have no clock arrival"
+  set failed 1
+}
+exit $failed

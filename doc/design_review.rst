@@ -22,9 +22,10 @@ First review
 3  Partial group (ECO), 1,020-pixel line with eight lanes:   serious  TLAST returns the lane counter to 0 and closes the half. A    ECO bench runs (lines of
    the next line's first pixel lands in an empty lane of              lane-valid bit travels with each pixel. The compare unit      1,020, 1,023 and 1)
    the running partial group.                                         skips empty lanes.
-4  Back-to-back groups: group k+1's ``z_0`` dump follows     minor    Snapshot ``E_z`` after row 127 and form both residuals from   workload
-   group k's ``p_11`` by one cycle, so a residual formed              the three snapshots.
-   late reads the new ``E_z``.
+4  Back-to-back groups: group k+1's ``z_0`` dump follows     minor    The residuals are copied from one running sum after ``p_7``   workload
+   group k's ``p_11`` by one cycle, so a residual formed              and ``p_11``, fed in order through a queue, so ``z_0`` of
+   late reads the new ``E_z``.                                        the next group enters only after ``p_11`` has left.
+                                                                      (Snapshots of ``E_z`` in the first plan.)
 5  A 32-bit host write to a coefficient word with the bit    minor    The low half is staged and the high-half write writes the     coef_halves
    masks tied high overwrites the other half.                         whole word.
 6  Core reset alone at band 57 leaves the input stage        serious  After a core reset the input stage drops beats through the    reset_core, framing

@@ -52,7 +52,8 @@ product            ``c * d``, signed 32 bit
 accumulator        sum of a row's products, signed 40 bit      never
 dump               ``round(acc, DUMP_SHIFT)`` to signed 20 bit dump
 square             dump squared, unsigned 39 bit               
-energy             sum of squares, unsigned 48 bit             never
+residual sum       whitening squares less projection squares,  never
+                   signed 47 bit
 residual           ``E_z - E_b`` or ``E_z - E_bt``, clamped at 0
 result field       ``round(r, RES_SHIFT)`` to unsigned 15 bit  residual
 threshold product  ``R * THR``, 15 x 16 bit, unsigned 31 bit   never
@@ -110,7 +111,7 @@ coefficients      asd_coef_mem   clk      five 512x64 macros, capture registers,
 sequencer         asd_seq        clk      row, column and word counters, run decision, gates
 broadcast         asd_bcast      clk      register stages to the lanes, all at equal depth
 lane              asd_lane       clk      pixel capture, 16x16 multiply, 40-bit accumulate
-norm slice        asd_norm       clk      round, square, energies, snapshots, result register
+norm slice        asd_norm       clk      round, queue, square, residual sums, result register
 compare           asd_compare    clk      threshold test in pixel order, result word
 output stage      asd_output     clk      stream master with a two-entry skid buffer
 ================= ============== ======== ====================================================
@@ -135,15 +136,24 @@ every lane with the column ``j`` and the row controls, and every lane multiplies
 it with band ``j`` of its own pixel, read from its buffer. When the group has
 read its half for the last time the half is released to the input stage.
 
-Each lane dumps a row total to its norm slice, which rounds it, squares it and
-accumulates the squares. A norm slice snapshots ``E_z`` after row 127, ``E_b``
-after projection 7 and ``E_bt`` after projection 11. It keeps the three
-snapshots until its result register is free, then moves both clamped residuals
-(rounded to 15 bits), the pixel's TLAST, saturation and filler bits into it.
-So a group may start while the previous group's residuals are still in the
-pipeline, and under long backpressure at most two groups' results wait: one in
-the result registers and one in the snapshots. None is overwritten, because a
-group starts only when every result register is free.
+Each lane dumps a row total to its norm slice, which rounds and saturates it
+and puts it in a four-entry queue. Dumps arrive at most one a cycle, and only
+at a group boundary (``p_11`` of one group, then ``z_0`` of the next); inside
+a group they are at least two cycles apart. So one multi-cycle squarer a lane
+keeps up: it takes a queued value every six cycles, two Booth digits a cycle,
+and adds the square into one signed residual sum when the value is a whitening
+row and subtracts it when it is a projection. After ``p_7`` the sum is
+``E_z - E_b``, which is copied as ``r_b``, and after ``p_11`` it is
+``E_z - E_bt``, copied as ``r_bt``. The queue is in order, so the next group's
+``z_0`` never enters a sum before ``p_11`` has left it. Each copy is clamped
+at zero and rounded in place. When both copies are ready and the lane's result
+register is free, the two 15-bit fields move into it with the pixel's TLAST,
+saturation and filler bits. So a group may start while the previous group's
+residuals are still in the pipeline, and under long backpressure at most two
+groups' results wait: one in the result registers and one in the copies. None
+is overwritten, because a group starts only when every result register is
+free. An assertion in ``asd_norm`` checks that the queue never overflows and
+that no copy is taken while the previous one is still waiting.
 
 The compare unit drains the result registers in pixel order (lane 0 first),
 forms the result word and passes it to the output stage. It has a whole group
@@ -174,7 +184,7 @@ Every clock gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, a latch-based gate
 whose test enable is ``scan_en``. The sequencer drives three root gates: lanes,
 norm slices and coefficient capture registers. Each enable is "running, or the
 unit's drain count not yet zero"; the norm slices' enable is also held while a
-norm slice holds snapshots that have not moved. Result registers, the input
+norm slice holds residuals that have not moved. Result registers, the input
 stage, the registers and the crossing use local gates on their own enables. At
 least 90% of the flip-flops sit behind a clock gate, so an idle block spends
 its clock power only on the tree up to the gates and the few free-running

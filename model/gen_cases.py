@@ -228,7 +228,7 @@ def build_cases(scene, lanes=model.LANES):
         case.means = scene.means
         case.beats = make_beats(case)
         case.outcome = model.run_stream(case.beats, case.means, scene.words, case.settings, lanes, case.end)
-    check_cases(cases, lanes)
+    check_cases(cases, stream, lanes)
     return cases
 
 
@@ -263,20 +263,37 @@ def build_clip_case(scene, stream):
         amplitude *= 0.9
     roles[6] = "field"
     dump_shift = smallest_dump_shift([pixel_totals(scene, stream, pixel, bank)[0]
-                                      for n, pixel in enumerate(pixels) if n != 4])
+                                      for n, pixel in enumerate(pixels) if n not in (4, 5)])
 
-    # pixel along the coefficient row with the largest sum, scaled so its dumps just clip
+    # pixels along the coefficient row with the largest sum, scaled so their dumps just clip on either side
     row = int(np.argmax(np.abs(scene.coefficients).sum(axis=1)))
     signs = np.sign(scene.coefficients[row])
     goal = 1.25 * (1 << (DUMP_BITS - 1 + dump_shift))
-    amplitude = 15000.0
-    for _ in range(4):
-        pixels[4] = np.clip(mean + np.rint(signs * amplitude), 0, PIXEL_MAX)
-        amplitude *= goal / peak_total(scene, stream, pixels[4], bank)
-    roles[4] = "dump"
+    for number, sign in ((4, 1), (5, -1)):
+        amplitude = 15000.0
+        for _ in range(4):
+            pixels[number] = np.clip(mean + np.rint(sign * signs * amplitude), 0, PIXEL_MAX)
+            amplitude *= goal / peak_total(scene, stream, pixels[number], bank)
+        roles[number] = "dump"
+
+    # The shift is raised to an even value, because the other cases all run an odd one.
     res_shift = smallest_res_shift([pixel_totals(scene, stream, pixel, bank)[0]
                                     for n, pixel in enumerate(pixels) if n != 6], dump_shift)
+    res_shift += res_shift % 2
     settings = model.Settings(dump_shift, res_shift, 0, 0, bank)
+
+    # Pixel 5 is nudged until r_bt lies just below a rounding step, so that a clip value one short of
+    # -2^19 still changes R_bt. At this RES_SHIFT the 2^20 it adds to r_bt is otherwise lost in rounding.
+    band = int(np.argsort(column_peak)[0])
+    step = 1 << res_shift
+    for _ in range(400):
+        totals, _ = pixel_totals(scene, stream, pixels[5], bank)
+        energies = model.norm_energies(totals, dump_shift)
+        if (energies.e_z - energies.e_bt + step // 2) % step > step - (1 << DUMP_BITS):
+            break
+        pixels[5][band] += 1
+    else:
+        raise ValueError("no rounding step within reach of pixel 5")
 
     # pixels inside the basis, whose residuals clamp at zero
     for number, target in ((8, None), (12, 1)):
@@ -303,7 +320,7 @@ def build_clip_case(scene, stream):
     return case
 
 
-def check_cases(cases, lanes):
+def check_cases(cases, stream, lanes):
     """Holds every case to the property it was built for."""
     for name in ("workload", "partial", "framing", "short"):
         for result in cases[name].outcome.results:
@@ -329,6 +346,26 @@ def check_cases(cases, lanes):
     for number, result in enumerate(results):
         if number not in clip.roles or clip.roles[number] == "clamp":
             assert not result.saturated, f"clip: pixel {number} saturates"
+
+    # dumps clipped above and below, each by a pixel whose only cause is the dump
+    low, high = model.signed_limits(DUMP_BITS)
+    sides = set()
+    for number, role in clip.roles.items():
+        if role != "dump" or number >= len(results):
+            continue
+        result = results[number]
+        totals = model.lane_accumulate(stream, result.differences)
+        rounded = [model.round_half_up(total, clip.settings.dump_shift) for total in totals]
+        if max(rounded) > high:
+            sides.add("above")
+        if min(rounded) < low:
+            sides.add("below")
+            dumps = [low + 1 if value < low else dump for value, dump in zip(rounded, result.energies.dumps)]
+            fields = model.residual_fields(model.norm_energies(dumps, 0), clip.settings.res_shift)[2:4]
+            assert fields != (result.field_b, result.field_bt), f"clip: pixel {number} hides its clip value"
+    if lanes == model.LANES:
+        assert sides == {"above", "below"}, f"clip: dumps clip only {sorted(sides)}"
+    assert clip.settings.res_shift % 2 != cases["workload"].settings.res_shift % 2, "clip: RES_SHIFT parity"
 
     if lanes == model.LANES:
         assert len(cases["short"].outcome.results) == 9 and cases["short"].outcome.dropped == 3

@@ -69,3 +69,27 @@ Second review
    them, so two result lines merged. A TLAST on a wrong               pixel gives) ends the line. A framing-error pixel keeps its
    band did the same.                                                 slot and its result is the filler.
 == ========================================================= ======== ============================================================= ==========================
+
+Review of the queued norm slice
+-------------------------------
+
+The norm slice was rebuilt with a queue, a multi-cycle squarer and one signed
+residual sum, and the coefficient field select moved into the macro channels
+(see ``spec.rst``). A review worked the queue at a back-to-back group
+boundary (peak occupancy 4 of 4), the squarer against rows ending two to four
+cycles apart, the sum at its extremes, RES_SHIFT of 0 to 63, backpressure over
+two group times against the drain count, a coefficient read against the drain
+count and ``rst_n``, and the filler, framing and disable rules. It found no
+fault in the design.
+
+== ========================================================= ======== ============================================================= ==========================
+#  failing case                                              severity fix                                                           covered by
+== ========================================================= ======== ============================================================= ==========================
+18 A COEF read waits 11 to 12 hclk cycles, but the           minor    Wait states given for register, MEAN and COEF reads.          coef_halves
+   interface still said "about eight".
+19 The interface named snapshots in the idle rule after      minor    The idle rule names the residual copies.                      disable
+   they were replaced by residual copies.
+20 ECO: if the compare unit skips an empty lane without      note     The ECO's skip frees the empty lane's result register.        ECO bench runs
+   freeing its result register, the next group never
+   starts.
+== ========================================================= ======== ============================================================= ==========================

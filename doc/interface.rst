@@ -118,7 +118,7 @@ Idle
 
 STATUS.IDLE is 1 when all of these hold: CTRL.ENABLE is 0, the input stage has
 stopped with no partly filled half, no buffer half is full, no group is
-running, no snapshot or result is waiting, no filler is pending and the output
+running, no residual copy or result is waiting, no filler is pending and the output
 stage is empty. Every pixel accepted before a disable finishes with the
 coefficients and settings it started with.
 
@@ -169,7 +169,7 @@ two ports of a pixel buffer       never on one address: the halves alternate, a 
 CTRL write while running          taken at once; disable acts at the next line boundary
 W1C of a sticky bit and its       the bit stays set (the new event wins)
 setting event in one cycle
-TREADY low on results             results wait in the result registers and snapshots; a
+TREADY low on results             results wait in the result registers and the norm slices' residual copies; a
                                   group starts only when every result register is free
 ================================= ===============================================================
 
@@ -178,8 +178,9 @@ AHB transfers
 
 Writes are posted: a write to a valid address completes with zero wait states
 while the command FIFO (four entries) has room, otherwise with wait states
-until it has. A read waits for every earlier write and then for its data,
-which takes about eight hclk cycles.
+until it has. A read waits for every earlier write and then for its data. On an idle
+block a register read takes at most 8 wait states, a MEAN read 9 and a COEF
+read 12.
 
 Resets
 ------

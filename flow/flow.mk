@@ -1,0 +1,113 @@
+# Physical flow of asd_top: make -f flow/flow.mk place, or include it from the top Makefile
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VARIANT ?= base
+FLOW_WORK ?= $(FLOW_ROOT)/build/asd_top-$(VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results
+FLOW_REPORTS = $(FLOW_WORK)/reports
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+
+# Eight threads, pinned to eight cores of the shared machine
+FLOW_CPUS ?= 0-7
+FLOW_THREADS = 8
+
+FLOW_ORFS = cd $(FLOW_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk ASD_ROOT=$(FLOW_ROOT) FLOW_VARIANT=$(VARIANT) \
+  WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+  LOG_DIR=$(FLOW_WORK)/logs OBJECTS_DIR=$(FLOW_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_FILES="$(FLOW_RTL)" $(FLOW_OVERRIDES)
+
+# Stage inputs
+# A stage reruns when the content of its inputs or of the stage before it changes. Each stamp
+# holds a hash of those, and is rewritten only when the hash differs, so make's date test
+# follows content.
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/flow.sdc $(FLOW_ROOT)/constraints/func.sdc
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
+  fastroute.tcl unit_report.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_chains.tcl timing_report.tcl)
+CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
+ROUTE_INPUTS = $(FLOW_ROOT)/flow/fastroute.tcl
+
+define flow_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@{ echo "$(FLOW_OVERRIDES)"; $(3) cat $(2) /dev/null; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: synth floorplan place cts grt route final flow-check flow-check-fault flow-image
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_STAMPS)/synth.hash: flow-force
+	$(call flow_stamp,$@,$(SYNTH_INPUTS),openroad -version; yosys -V;)
+
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash flow-force
+	$(call flow_stamp,$@,$< $(FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash flow-force
+	$(call flow_stamp,$@,$< $(PLACE_INPUTS))
+
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash flow-force
+	$(call flow_stamp,$@,$< $(CTS_INPUTS))
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash flow-force
+	$(call flow_stamp,$@,$< $(ROUTE_INPUTS))
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_WORK)/logs $(FLOW_WORK)/objects
+	rm -f $(FLOW_RESULTS)/clock_period.txt $(FLOW_RESULTS)/1_*
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+# Floorplan, scan flip-flops, macros, rows and power grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash $(FLOW_RESULTS)/1_synth.odb
+	$(FLOW_ORFS) do-floorplan
+
+# Placement, pins and scan chains, then timing
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_ORFS) do-place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing REPORT_STAGE=3_place
+
+# Clock tree, then timing with the tree
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) do-cts
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=4_cts_timing REPORT_STAGE=4_cts
+
+# Global and detailed routing
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) do-finish do-gds
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+
+# Floorplan and scan targets of the placed database
+flow-check: $(FLOW_RESULTS)/3_place.odb
+	CHECK_ODB=$< openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/check_floorplan.tcl
+
+# The same check must fail on a copy with a macro turned R90 and a pixel pin moved east
+flow-check-fault: $(FLOW_RESULTS)/3_place.odb
+	CHECK_ODB=$< FAULT_ODB=$(FLOW_WORK)/fault.odb openroad -exit -no_init $(FLOW_ROOT)/flow/floorplan_fault.tcl
+	! CHECK_ODB=$(FLOW_WORK)/fault.odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  openroad -exit -no_init $(FLOW_ROOT)/flow/check_floorplan.tcl > $(FLOW_WORK)/fault.log 2>&1
+	grep -q "has orientation R90" $(FLOW_WORK)/fault.log
+	grep -q "pin s_axis_tvalid is on side {east}" $(FLOW_WORK)/fault.log
+
+# Picture of the placed layout
+flow-image: $(FLOW_RESULTS)/3_place.odb
+	IMAGE_ODB=$< IMAGE_FILE=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init $(FLOW_ROOT)/flow/image.tcl

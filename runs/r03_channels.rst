@@ -1,0 +1,44 @@
+Run 3: channel select, smaller netlist and wider channels
+=========================================================
+
+Run 3 took the RTL of commit 321e775, which picks each coefficient field inside
+its macro's channel and has the smaller norm slice and lane, through global
+routing. The outline was recomputed from the new netlist at 53% and 3:2
+(core 2,308.8 x 1,538.5 um), and the three coefficient channels were widened
+from 90 to 110 um, with the band above the column cut from 200 to 150 um.
+
+Synthesis gave 37,127 cells (34,595 at floorplan without ties). After the
+clock tree and repair at both corners::
+
+  setup WNS 0.005 ns, TNS 0.000 ns (slow corner), hold WNS 0.049 ns (both corners)
+  [INFO RSZ-0046] Found 1150 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1343 hold buffers.
+
+Global routing finished without overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          218657         87244           39.90%             0 /  0 /  0
+  Metal3          380716        141066           37.05%             0 /  0 /  0
+  Metal4          538166         72982           13.56%             0 /  0 /  0
+  Metal5          657009         64981            9.89%             0 /  0 /  0
+  Total          1794548        366273           20.41%             0 /  0 /  0
+
+With global-route parasitics the setup slack read -0.199 ns (TNS -11.4 ns) on
+the lanes' product registers and hold +0.051 ns, which is the usual pessimism
+of this stage on this kit, so detailed routing was started.
+
+========================= ============ ============
+figure                    run 2        run 3
+========================= ============ ============
+cells (synthesis)         61,884       37,127
+core (um)                 2,462 x 1,641 2,309 x 1,538
+setup after CTS repair    -0.217 ns    +0.005 ns
+hold after CTS repair     1,502 left   +0.049 ns
+GRT overflow              1,719        0
+setup at GRT              not reached  -0.199 ns
+========================= ============ ============
+
+Still open: the DUMP_SHIFT register drives every norm slice's rounding
+shifter across the die (2.3 mm of wire, the worst path after the tree), and
+the channel and outline changes live in this run's copy of the flow until they
+are merged.

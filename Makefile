@@ -38,5 +38,17 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 ci: model bench mutants place flow-check flow-check-fault early
 
+# The project's own checks of the targets that signoff does not measure
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+checks: $(FINAL_ODB)
+	scripts/reset_xcheck.sh
+	scripts/scan_shift.sh $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.txt
+	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/gating_ratio.tcl
+	CHECK_ODB=$(FINAL_ODB) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/floorplan_figures.tcl
+	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_skew.tcl
+	scripts/idle_power.sh $(FINAL_ODB)
+
 signoff: final
-	signoff run $(CONFIG) --out $(BUILD)/signoff/asd_top-$(VARIANT)
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/asd_top-$(VARIANT)
+	$(MAKE) checks

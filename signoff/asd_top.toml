@@ -35,6 +35,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted by the flow after synthesis"
 
+# AHB-Lite slave: BUSY is answered like IDLE and SEQ like NONSEQ
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a slave needs only HTRANS[1]; HTRANS[0] tells BUSY from IDLE and SEQ from NONSEQ, which this slave answers alike"
+
+# clk and hclk are asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ahb_ready", "u_cdc.core_ready", "u_cdc.read_gray", "u_cdc.rsp_toggle", "u_cdc.write_gray"]
+reason = "ready flags of the reset crossing, Gray pointers of the command FIFO and the read-return toggle, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.g_entry[*].stored"]
+to = ["u_cdc.cmd_addr", "u_cdc.cmd_wdata", "u_cdc.cmd_write"]
+reason = "FIFO words written on hclk, read on clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.read_data"]
+to = ["u_ahb.hrdata"]
+reason = "read data held on clk, taken on hclk only after the synchronized read-return toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset.stage1", "u_ahb_reset.stage2"]
+modes = ["func"]
+reason = "AHB reset pin, asserted asynchronously and released through reset_sync"
+
 [power]
 mode = "func"
 workload = "test=workload"

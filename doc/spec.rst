@@ -95,6 +95,15 @@ eight pixels. At 117.5 MHz that is 96,000 pixels/s against the required
 94,000 (1,024 pixels a line at 90 lines/s needs 92,160). The workload measures
 this interval as ``group_cycles``.
 
+Lane count
+~~~~~~~~~~
+
+LANES sets both size and throughput. Synthesis at LANES = 8 gives 37,127
+cells (run r03), about 3,100 a lane with its norm slice. Six or seven lanes
+would come nearer 32,000 cells, but they deliver 72,000 and 84,000 pixels/s,
+below the required 94,000, so LANES stays at 8, the smallest count that meets
+the throughput.
+
 Units and pipeline
 ------------------
 

@@ -6,16 +6,16 @@ hold are the worst slacks at the stage reached: slow corner for setup, both
 corners for hold, with the parasitics of that stage. Area is the
 standard-cell area of the netlist at floorplan, scan flip-flops in.
 
-==== ========= ================ ========== ========== ========== ========== ========= ============ =====================================
-run  RTL       stage reached    setup WNS  setup TNS  hold WNS   overflow   DRC       cell area    decided
-                                (ns)       (ns)       (ns)                             (um2)
-==== ========= ================ ========== ========== ========== ========== ========= ============ =====================================
-r01  394a1dc   placement        +0.486     0          not run    not run    not run   905,856      floorplan and flow work; 56,861 cells
-r02  c888725   global route     -0.217     -2.2       1,502 left 1,719      not run   905,856      coefficient channels overflow
-                (stopped)        (after CTS)            endpoints
-r03  321e775   global route     -0.199     -11.4      +0.051     0          not run   676,203      channel select and 110 um channels
-                                 (at GRT)                                                          route; detailed routing started
-==== ========= ================ ========== ========== ========== ========== ========= ============ =====================================
+==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
+run  RTL     stage reached  setup WNS  setup TNS  hold WNS   overflow   DRC      cell area  decided
+                            (ns)       (ns)       (ns)                           (um2)
+==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
+r01  394a1dc placement      +0.486     0          not run    not run    not run  905,856    floorplan and flow; 56,861 cells
+r02  c888725 global route,  -0.217     -2.2       1,502      1,719      not run  905,856    coefficient channels overflow
+             stopped        after CTS             endpoints
+r03  321e775 GDS and        -1.450     -20.7      -0.128     0          0 at     676,203    channel select and 110 um channels
+             sign-off                             (fast)                router              route; one net misses setup
+==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
 ``r03_channels.rst``.

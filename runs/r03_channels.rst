@@ -27,18 +27,49 @@ With global-route parasitics the setup slack read -0.199 ns (TNS -11.4 ns) on
 the lanes' product registers and hold +0.051 ns, which is the usual pessimism
 of this stage on this kit, so detailed routing was started.
 
-========================= ============ ============
-figure                    run 2        run 3
-========================= ============ ============
-cells (synthesis)         61,884       37,127
-core (um)                 2,462 x 1,641 2,309 x 1,538
-setup after CTS repair    -0.217 ns    +0.005 ns
-hold after CTS repair     1,502 left   +0.049 ns
-GRT overflow              1,719        0
-setup at GRT              not reached  -0.199 ns
-========================= ============ ============
+========================= ============== ==============
+figure                    run 2          run 3
+========================= ============== ==============
+cells (synthesis)         61,884         37,127
+core (um)                 2,462 x 1,641  2,309 x 1,538
+setup after CTS repair    -0.217 ns      +0.005 ns
+hold after CTS repair     1,502 left     +0.049 ns
+GRT overflow              1,719          0
+setup at GRT              not reached    -0.199 ns
+========================= ============== ==============
 
-Still open: the DUMP_SHIFT register drives every norm slice's rounding
-shifter across the die (2.3 mm of wire, the worst path after the tree), and
-the channel and outline changes live in this run's copy of the flow until they
-are merged.
+Detailed routing ended with no violation and no antenna violation, and the
+run went on to fill and GDS.
+
+Sign-off
+--------
+
+``signoff run signoff/asd_top.toml`` was run on the routed database. Passed:
+design, size, equiv, rtl, bench, coverage, mutants, gatesim, placement,
+macros, grid, routing, antenna, power, ir, corners, sdc, constrained and
+exceptions. IR drop read 0.20% on VDD and 0.16% on VSS, fed from the TopMetal1
+pins. These failed::
+
+  FAIL  structure    fail unread_input: htrans[0]
+  FAIL  crossings    233 crossings with no [[crossing]] entry
+  FAIL  slack        setup/func/slow_1p08V_125C: -1.4499 ns, u_compare/bit_index[2] to
+                     u_compare/difference[29]; 24 of 11425 endpoints miss, by 20.7 ns in all
+                     hold/func/fast_1p32V_m40C: -0.12834 ns, u_coef_mem/g_capture[4].captured[7]
+                     to u_coef_mem/channel_c_address[3] (SCD); 38 of 11380 endpoints miss
+  FAIL  clocks       slew/func/typ_1p20V_25C: 359.8 ps (at most 150),
+                     u_coef_mem/channel_c_address[7]/CLK; 22 of 5305 pins over
+
+The structure and crossings items were configuration: HTRANS[0] is unread by
+design in an AHB-Lite slave, and the crossings were listed from the
+command's drafts (synchronizers, the two qualified FIFO and read-data paths,
+and both resets).
+
+The setup miss comes from one net. A minimum-size inverter in the compare unit
+(``u_compare/_1288_``) drives 477 fF with a 3 ns slew, 2.1 ns of delay,
+which the repair before routing did not meet once the net was routed. The
+hold misses are all on scan-data pins between gated clock branches, and the
+slew miss is one gated branch of the coefficient channel C address registers.
+All three are for a post-route repair stage on the routed database.
+
+Still open as well: the DUMP_SHIFT register drives every norm slice's
+rounding shifter across the die (2.3 mm of wire).

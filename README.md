@@ -6,56 +6,64 @@ mean, whitens each pixel against the background statistics, projects it on a
 background subspace and on a combined background and target subspace, and
 flags it when the ratio of the two residual energies passes a threshold. Eight
 lanes work on eight pixels at a time against one coefficient stream from five
-512x64 SRAMs. It is one flat block of about 35,000 cells and 14 SRAM macros,
+512x64 SRAMs. It is one flat block of about 37,000 cells and 14 SRAM macros,
 clocked at 117.5 MHz, with an AHB-Lite port for the host and AXI4-Stream ports
 for pixels and results.
 
-![placed layout](runs/place_r03.png)
+![routed layout](runs/route_r03.png)
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-placement are in place; the clock tree, routing, GDS and the sign-off run are
-the next work (see Status).
+The block is **not signed off**. Run r03 (RTL of commit 321e775) is routed to
+GDS with no router or antenna violation, and the whole sign-off command has
+been run on it once. Setup at the slow corner, hold on a few scan-data pins
+and the clock slew of one gated branch still miss (see Status).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), slow corner with OCV | setup WNS +0.113 ns after placement, ideal clocks | r03 |
-| fabric clock | 62.5 MHz, asynchronous | no failing path after placement | r03 |
+| core clock | 117.5 MHz (8.51 ns), slow corner with OCV | setup -1.45 ns on 24 of 11,425 endpoints (one unrepaired net in the compare unit); **missed** | r03 sign-off |
+| fabric clock | 62.5 MHz, asynchronous | met, worst hclk setup slack +5.67 ns | r03 sign-off |
+| hold | 50 ps uncertainty, slow and fast corners | -0.128 ns worst, 38 endpoints at the fast corner, all on scan-data pins; **missed** | r03 sign-off |
 | throughput | 8 pixels in at most 10,000 cycles | 9,792 cycles a group (96,000 pixels/s) | bench workload |
-| size | about 32,000 cells (ceiling 64,000) | 34,595 cells at floorplan, ties aside (6,925 ties) | r03 |
-| outline | near 3:2 at 53% utilization | 2,308.8 x 1,538.5 um core (1.50), 53.9% | r03 |
-| hold | 50 ps uncertainty, fast corner too | not yet repaired: -0.619 ns after placement | r03 |
-| scan | shift at 25 MHz on eight chains | eight chains stitched (seven on clk, one on hclk); shift simulation passes | checks |
-| clock gating | at least 90% of flops gated | 96.6% | checks |
-| idle power | at most 15% of the workload's | 21.2% (estimate, placed parasitics): **missed** | checks |
-| IR drop | at most 3% per rail | not run yet | |
-| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | global route overflowed in r02; r03 pending | r02 |
+| size | about 32,000 cells (ceiling 64,000) | 37,127 cells after synthesis, 34,595 at floorplan without ties | r03 |
+| outline | near 3:2 at 53% utilization | core 2,308.8 x 1,538.5 um (1.50), 53.9% | r03 |
+| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed clean, no antenna violation | r03 sign-off |
+| IR drop | at most 3% per rail | 0.20% (VDD), 0.16% (VSS), fed from the TopMetal1 pins | r03 sign-off |
+| scan | shift at 25 MHz on eight chains | eight chains (seven on clk, one on hclk); shift setup met, shift hold misses on the scan-data pins listed above; shift simulation passes on an earlier clock-tree database | r03, scripts |
+| clock gating | at least 90% of flops gated | 96.6% | scripts, earlier database |
+| idle power | at most 15% of the workload's | 21.2%, **missed** (estimate on an earlier database) | scripts |
 
-Figures marked with a run come from `runs/`; the table of runs is in
-`runs/README.rst`. The figures of "checks" come from the project's own
-scripts in `scripts/` on the clock-tree database of the flow run of the RTL
-before the norm slice was rebuilt; they are estimates until a routed database
-exists.
+The sign-off figures come from `signoff run signoff/asd_top.toml` on run r03
+(record in `runs/r03_channels.rst`). The figures marked "scripts" come from
+the project's own checks in `scripts/`, run on the clock-tree database of the
+flow run before the norm slice was rebuilt, with estimated parasitics; they
+have not yet been rerun on r03.
 
 ## Status
 
-Closed:
-- RTL of every unit at LANES = 8, and the self-checking testbench (twelve
-  runs from the specification, all passing; `signoff run --only
-  lock,design,bench` passes, group_cycles 9,792).
-- Mutants: the bars are met (`signoff run --only mutants`).
-- The floorplan, power grid, scan stitching and placement, with the CI
-  floorplan check.
+Closed on r03: bench, coverage, mutants, gate-level simulation, size,
+equivalence of the final netlist with synthesis and with the RTL, placement,
+macros, grid, routing, antennas, power and IR drop, the SDC and its
+exceptions, corners.
 
-Open (each stands in `signoff/pending`):
-- Clock tree, hold repair, routing, GDS and the whole sign-off run.
+Open, each in `signoff/pending`:
+- Setup at the slow corner: a minimum-size inverter in the compare unit drives
+  a 477 fF net (2.1 ns, slew 3 ns) that repair left behind. A post-route
+  repair stage is the next work.
+- Hold on 38 scan-data pins between gated clock branches of the coefficient
+  memory and the sequencer, up to -0.128 ns at the fast corner.
+- Clock slew of 360 ps at the typical corner on 22 flip-flops of one gated
+  branch (coefficient channel C address registers), against 150 ps.
 - Idle power at 21.2% against 15%. Most idle power is the clock tree between
-  the clock pins and the 40 clock gates and 22 SRAM clock pins, which stays on
-  when the block idles. Gating the SRAM clocks and hanging the local gates
-  under the root gates is the planned fix.
-- RTL freeze and coverage in CI.
-- The ECO of requirement 7.
+  the clock pins and the clock gates and SRAM clock pins, which stays on when
+  the block idles. Gating the SRAM clocks and hanging the local gates under
+  the root gates is the planned fix.
+- DRC and LVS of r03 were still running when this revision was written.
+- RTL freeze, the recorded figures (`runs/signoff.csv`) and the ECO of
+  requirement 7.
+
+The design is one flat level, so timing across levels needs no script of its
+own.
 
 ## Tools
 

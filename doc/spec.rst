@@ -274,13 +274,18 @@ unit at a low rate. Macros keep orientation R0 or MX, never rotated, since
 their Metal4 supply pins must cross Metal5 straps, and every macro has a halo
 of at least 20 um.
 
-Signals route on Metal1 to Metal5. The block grid uses Metal1 rails, Metal5
-straps (also across every macro's Metal4 supply pins) and TopMetal1 straps,
-with supply pins on TopMetal1. TopMetal2 belongs to the chip. The static drop
+Signals route on Metal1 to Metal5. The block grid uses Metal1 rails,
+TopMetal1 straps with the supply pins, and Metal5 straps across every macro's
+Metal4 supply pins. Metal5 runs parallel to the Metal1 rails, so over the rows
+the rails are joined to TopMetal1 directly and Metal5 straps sit only over the
+macros. TopMetal2 belongs to the chip. The static drop
 limit is 3% per rail, the block's share of the chip's budget.
 
 Utilization is the macros' area plus the standard-cell area of the netlist at
 floorplan (scan flip-flops in, before the tree and repair) over the core area,
-and the target is 53% in a rectangle near 3:2. The macros take 1,238,800 um2.
-The first cut of the core is 2,240 x 1,495 um; the outline is fixed at RTL
-freeze from the synthesized netlist.
+and the target is 53% in a rectangle near 3:2. The macros take 1,238,800 um2 and the netlist at floorplan 676,200 um2 (run
+r03), so the core is 2,308.8 x 1,538.5 um (3,552,000 um2, 53.9%) inside a 19 um
+margin, a die of 2,347.2 x 1,576.3 um. The plan's first cut of 2,240 x 1,495 um
+was sized for 540,000 um2 of cells. The outline is fixed at RTL freeze from the
+synthesized netlist. The three coefficient channels are 110 um tall, since
+90 um channels overflowed global routing at their mouths (run r02).

@@ -45,7 +45,7 @@ checks: $(FINAL_ODB)
 	scripts/reset_xcheck.sh
 	scripts/scan_shift.sh $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.txt
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/gating_ratio.tcl
-	CHECK_ODB=$(FINAL_ODB) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/floorplan_figures.tcl
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/floorplan_figures.tcl
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_skew.tcl
 	scripts/idle_power.sh $(FINAL_ODB)
 

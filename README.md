@@ -29,15 +29,16 @@ and the clock slew of one gated branch still miss (see Status).
 | outline | near 3:2 at 53% utilization | core 2,308.8 x 1,538.5 um (1.50), 53.9% | r03 |
 | routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed clean, no antenna violation | r03 sign-off |
 | IR drop | at most 3% per rail | 0.20% (VDD), 0.16% (VSS), fed from the TopMetal1 pins | r03 sign-off |
-| scan | shift at 25 MHz on eight chains | eight chains (seven on clk, one on hclk); shift setup met, shift hold misses on the scan-data pins listed above; shift simulation passes on an earlier clock-tree database | r03, scripts |
-| clock gating | at least 90% of flops gated | 96.6% | scripts, earlier database |
+| scan | shift at 25 MHz on eight chains | eight chains (seven clk chains of 720 or 721 flops, one hclk chain of 259); shift simulation passes on the routed netlist; shift setup met, shift hold misses on the scan-data pins listed above | r03 sign-off, scripts |
+| clock gating | at least 90% of flops gated | 96.5% (5,120 of 5,305) | scripts on r03 |
 | idle power | at most 15% of the workload's | 21.2%, **missed** (estimate on an earlier database) | scripts |
 
 The sign-off figures come from `signoff run signoff/asd_top.toml` on run r03
-(record in `runs/r03_channels.rst`). The figures marked "scripts" come from
-the project's own checks in `scripts/`, run on the clock-tree database of the
-flow run before the norm slice was rebuilt, with estimated parasitics; they
-have not yet been rerun on r03.
+(record in `runs/r03_channels.rst`). Scan shift, gating ratio and the
+floorplan figures come from the project's own scripts in `scripts/` on r03.
+The idle power figure comes from the same scripts on the clock-tree database
+of an earlier flow run (before the norm slice was rebuilt), with estimated
+parasitics, and has not been rerun on r03.
 
 ## Status
 

@@ -44,13 +44,14 @@ parasitics, and has not been rerun on r03.
 
 Closed on r03: bench, coverage, mutants, gate-level simulation, size,
 equivalence of the final netlist with synthesis and with the RTL, placement,
-macros, grid, routing, antennas, power and IR drop, the SDC and its
-exceptions, corners.
+macros, grid, routing, antennas, power and IR drop, LVS, parasitics, the SDC
+and its exceptions, corners.
 
 Open, each in `signoff/pending`:
 - Setup at the slow corner: a minimum-size inverter in the compare unit drives
-  a 477 fF net (2.1 ns, slew 3 ns) that repair left behind. A post-route
-  repair stage is the next work.
+  a 477 fF net (2.1 ns, slew 3 ns) that repair left behind, and a few other
+  long nets break the 1 ns transition and 300 fF limits. A post-route repair
+  stage is the next work.
 - Hold on 38 scan-data pins between gated clock branches of the coefficient
   memory and the sequencer, up to -0.128 ns at the fast corner.
 - Clock slew of 360 ps at the typical corner on 22 flip-flops of one gated
@@ -59,7 +60,8 @@ Open, each in `signoff/pending`:
   the clock pins and the clock gates and SRAM clock pins, which stays on when
   the block idles. Gating the SRAM clocks and hanging the local gates under
   the root gates is the planned fix.
-- DRC and LVS of r03 were still running when this revision was written.
+- DRC of r03 (the kit's deck with its extra rules) was still running when this
+  revision was written.
 - RTL freeze, the recorded figures (`runs/signoff.csv`) and the ECO of
   requirement 7.
 

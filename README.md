@@ -31,14 +31,13 @@ and the clock slew of one gated branch still miss (see Status).
 | IR drop | at most 3% per rail | 0.20% (VDD), 0.16% (VSS), fed from the TopMetal1 pins | r03 sign-off |
 | scan | shift at 25 MHz on eight chains | eight chains (seven clk chains of 720 or 721 flops, one hclk chain of 259); shift simulation passes on the routed netlist; shift setup met, shift hold misses on the scan-data pins listed above | r03 sign-off, scripts |
 | clock gating | at least 90% of flops gated | 96.5% (5,120 of 5,305) | scripts on r03 |
-| idle power | at most 15% of the workload's | 21.2%, **missed** (estimate on an earlier database) | scripts |
+| idle power | at most 15% of the workload's | 21.1% (6.75 of 31.94 mW, typical corner, extracted), **missed** | scripts on r03 |
 
 The sign-off figures come from `signoff run signoff/asd_top.toml` on run r03
 (record in `runs/r03_channels.rst`). Scan shift, gating ratio and the
 floorplan figures come from the project's own scripts in `scripts/` on r03.
-The idle power figure comes from the same scripts on the clock-tree database
-of an earlier flow run (before the norm slice was rebuilt), with estimated
-parasitics, and has not been rerun on r03.
+Idle power comes from `scripts/idle_power.sh` on r03, with activity from the
+workload run on the routed netlist and extracted parasitics.
 
 ## Status
 
@@ -56,7 +55,7 @@ Open, each in `signoff/pending`:
   memory and the sequencer, up to -0.128 ns at the fast corner.
 - Clock slew of 360 ps at the typical corner on 22 flip-flops of one gated
   branch (coefficient channel C address registers), against 150 ps.
-- Idle power at 21.2% against 15%. Most idle power is the clock tree between
+- Idle power at 21.1% against 15%. Most idle power is the clock tree between
   the clock pins and the clock gates and SRAM clock pins, which stays on when
   the block idles. Gating the SRAM clocks and hanging the local gates under
   the root gates is the planned fix.

@@ -59,8 +59,9 @@ Open, each in `signoff/pending`:
   the clock pins and the clock gates and SRAM clock pins, which stays on when
   the block idles. Gating the SRAM clocks and hanging the local gates under
   the root gates is the planned fix.
-- DRC of r03 (the kit's deck with its extra rules) was still running when this
-  revision was written.
+- DRC of r03: the kit's main rules and four of its six extra rule sets found
+  no marker; the other two extra sets were still running when this revision
+  was written, so DRC has no verdict yet.
 - RTL freeze, the recorded figures (`runs/signoff.csv`) and the ECO of
   requirement 7.
 

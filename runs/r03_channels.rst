@@ -47,8 +47,10 @@ Sign-off
 ``signoff run signoff/asd_top.toml`` was run on the routed database. Passed:
 design, size, equiv, rtl, bench, coverage, mutants, gatesim, placement,
 macros, grid, routing, antenna, power, ir, corners, sdc, constrained and
-exceptions. IR drop read 0.20% on VDD and 0.16% on VSS, fed from the TopMetal1
-pins. These failed::
+exceptions, lvs, drc (with the extra rules, 64 minutes), parasitics and goals.
+IR drop read 0.20% on VDD and 0.16% on VSS, fed from the TopMetal1 pins, and
+workload power 52.9 mW with the macros. The verdict was SIGNOFF FAIL. These
+failed::
 
   FAIL  structure    fail unread_input: htrans[0]
   FAIL  crossings    233 crossings with no [[crossing]] entry
@@ -62,7 +64,9 @@ pins. These failed::
 The structure and crossings items were configuration: HTRANS[0] is unread by
 design in an AHB-Lite slave, and the crossings were listed from the
 command's drafts (synchronizers, the two qualified FIFO and read-data paths,
-and both resets).
+and both resets). With those entries both pass on the same database
+(``--only structure,crossings``). The record check failed as well, since
+``runs/signoff.csv`` has no row yet.
 
 The setup miss comes from one net. A minimum-size inverter in the compare unit
 (``u_compare/_1288_``) drives 477 fF with a 3 ns slew, 2.1 ns of delay,

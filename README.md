@@ -27,7 +27,7 @@ and the clock slew of one gated branch still miss (see Status).
 | throughput | 8 pixels in at most 10,000 cycles | 9,792 cycles a group (96,000 pixels/s) | bench workload |
 | size | about 32,000 cells (ceiling 64,000) | 37,127 cells after synthesis, 34,595 at floorplan without ties | r03 |
 | outline | near 3:2 at 53% utilization | core 2,308.8 x 1,538.5 um (1.50), 53.9% | r03 |
-| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed clean, no antenna violation | r03 sign-off |
+| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed clean, no antenna violation, DRC and LVS clean | r03 sign-off |
 | IR drop | at most 3% per rail | 0.20% (VDD), 0.16% (VSS), fed from the TopMetal1 pins | r03 sign-off |
 | scan | shift at 25 MHz on eight chains | eight chains (seven clk chains of 720 or 721 flops, one hclk chain of 259); shift simulation passes on the routed netlist; shift setup met, shift hold misses on the scan-data pins listed above | r03 sign-off, scripts |
 | clock gating | at least 90% of flops gated | 96.5% (5,120 of 5,305) | scripts on r03 |
@@ -43,8 +43,12 @@ workload run on the routed netlist and extracted parasitics.
 
 Closed on r03: bench, coverage, mutants, gate-level simulation, size,
 equivalence of the final netlist with synthesis and with the RTL, placement,
-macros, grid, routing, antennas, power and IR drop, LVS, parasitics, the SDC
-and its exceptions, corners.
+macros, grid, routing, antennas, power and IR drop, DRC (the kit's deck with
+its extra rules, density not checked) and LVS, parasitics, the SDC and its
+exceptions, corners, the throughput goal. Structure and crossings failed in
+that run only for want of their entries, and pass with them (`--only
+structure,crossings` on the same database). The verdict was SIGNOFF FAIL on
+slack, clocks, electrical and the missing record.
 
 Open, each in `signoff/pending`:
 - Setup at the slow corner: a minimum-size inverter in the compare unit drives
@@ -59,9 +63,6 @@ Open, each in `signoff/pending`:
   the clock pins and the clock gates and SRAM clock pins, which stays on when
   the block idles. Gating the SRAM clocks and hanging the local gates under
   the root gates is the planned fix.
-- DRC of r03: the kit's main rules and four of its six extra rule sets found
-  no marker; the other two extra sets were still running when this revision
-  was written, so DRC has no verdict yet.
 - RTL freeze, the recorded figures (`runs/signoff.csv`) and the ECO of
   requirement 7.
 

@@ -74,18 +74,34 @@ module asd_norm (
   logic               dump_clipped;
   logic [1:0]         dump_kind_code;
 
+  // Local copy of DUMP_SHIFT
+  // SHIFT is written only while the block idles, and this clock runs for
+  // several cycles of a group before its first dump, so each slice keeps its
+  // own copy and the register's wire no longer crosses the die.
+  logic [4:0]         shift_amount;
+
+  always_ff @(posedge norm_clk) begin
+    shift_amount <= dump_shift;
+  end
+
+  always_ff @(posedge norm_clk) begin
+    if (dump) begin
+      assert (shift_amount == dump_shift);
+    end
+  end
+
   assign sign     = accumulator[39];
-  assign shift_16 = dump_shift[4] ? {{16{sign}}, accumulator[39:15]} : {accumulator, 1'b0};
-  assign shift_8  = dump_shift[3] ? {{8{sign}}, shift_16[40:8]} : shift_16;
-  assign shift_4  = dump_shift[2] ? {{4{sign}}, shift_8[40:4]} : shift_8;
-  assign shift_2  = dump_shift[1] ? {{2{sign}}, shift_4[40:2]} : shift_4;
-  assign scaled   = dump_shift[0] ? {sign, shift_2[40:1]} : shift_2;
+  assign shift_16 = shift_amount[4] ? {{16{sign}}, accumulator[39:15]} : {accumulator, 1'b0};
+  assign shift_8  = shift_amount[3] ? {{8{sign}}, shift_16[40:8]} : shift_16;
+  assign shift_4  = shift_amount[2] ? {{4{sign}}, shift_8[40:4]} : shift_8;
+  assign shift_2  = shift_amount[1] ? {{2{sign}}, shift_4[40:2]} : shift_4;
+  assign scaled   = shift_amount[0] ? {sign, shift_2[40:1]} : shift_2;
   assign guarded  = scaled[21:0];
 
   always_comb begin
     upper_uniform = 1'b1;
     for (int j = 20; j < 39; j++) begin
-      if (j >= 20 + int'(dump_shift) && accumulator[j] != sign) begin
+      if (j >= 20 + int'(shift_amount) && accumulator[j] != sign) begin
         upper_uniform = 1'b0;
       end
     end

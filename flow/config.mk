@@ -61,18 +61,30 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds the tree too, so leaves take eight sinks at most. Stock
+# settings built the whole tree of buf_16 and added 156 delay buffers ahead of the clock gates
+# and macros, which kept 5.9 mW of clock power running while the block idled in run 3. With
+# buf_8 and no insertion-delay balancing the gates are clocked early, as the plan wants, and a
+# trial tree on the run 3 placement idled at 10.6% of the workload's power with fewer setup
+# misses before repair (5 against 437).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -buf_list sg13g2_buf_8 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ASD_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
+# Repair margins
+# Guide parasitics read low against extraction on the long channel nets, so every
+# repair_design of the flow keeps 20% of slew and capacitance in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ASD_ROOT)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ASD_ROOT)/flow/post_grt.tcl
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -171,6 +171,8 @@ module asd_tb;
   // Pixel stream source
 
   logic [16:0] beat_word [BEATS_MAX];
+  int          trace_origin_beat = -1;
+  longint      trace_origin_cycle = 0;
   int          beat_total = 0;
   int          beat_sent = 0;
   int          beat_limit = BEATS_MAX;
@@ -191,6 +193,7 @@ module asd_tb;
       @(posedge clk);
       accepted = take && rst_n;
       if (accepted) begin
+        if (beat_sent == trace_origin_beat) trace_origin_cycle = clk_cycle;
         beat_sent++;
         idle = beat_gap + ((beat_gap_random > 0) ? random_range(0, beat_gap_random) : 0);
       end
@@ -322,6 +325,73 @@ module asd_tb;
         fail($sformatf("results missing: %0d of %0d received, m_axis_tvalid=%b m_axis_tready=%b", result_count,
                        count, m_axis_tvalid, m_axis_tready));
     end
+  endtask
+
+  // Result trace
+
+  string       trace_file = "tests/cases/workload/trace.txt";
+  bit          trace_record = 1'b0;
+  longint      trace_cycle [RESULTS_MAX];
+  logic [32:0] trace_word [RESULTS_MAX];
+  int          trace_lines = 0;
+
+  // Lines starting with # are comments. The others hold the clk cycle, the word in hex and TLAST.
+  task automatic read_trace();
+    int          file;
+    int          line_number;
+    string       line;
+    longint      cycle;
+    logic [31:0] word;
+    int          last;
+    file = $fopen(trace_file, "r");
+    if (file == 0) begin
+      fail($sformatf("trace %s cannot be read", trace_file));
+      return;
+    end
+    line_number = 0;
+    trace_lines = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %h %d", cycle, word, last) != 3 || last < 0 || last > 1) begin
+        fail($sformatf("trace %s line %0d unreadable: %s", trace_file, line_number, line));
+        return;
+      end
+      if (trace_lines >= RESULTS_MAX) begin
+        fail($sformatf("trace %s longer than %0d results", trace_file, RESULTS_MAX));
+        return;
+      end
+      trace_cycle[trace_lines] = cycle;
+      trace_word[trace_lines] = {1'(last), word};
+      trace_lines++;
+    end
+    $fclose(file);
+  endtask
+
+  // Every result taken, with its clk cycle counted from the origin beat's acceptance.
+  // A process runs on after $finish in Verilator until it next waits, so each failure returns at once.
+  task automatic check_trace(int first, int count);
+    longint      cycle;
+    logic [32:0] word;
+    for (int index = 0; index < count; index++) begin
+      cycle = result_cycle[first + index] - trace_origin_cycle;
+      word = expect_word[first + index];
+      $display("TRACE %0d %h %0d", cycle, word[31:0], word[32]);
+      if (trace_record) continue;
+      if (index >= trace_lines) begin
+        fail($sformatf("trace %s ends after %0d results, result %0d taken at cycle %0d", trace_file, trace_lines,
+                       index, cycle));
+        return;
+      end
+      if (cycle != trace_cycle[index] || word !== trace_word[index]) begin
+        fail($sformatf("trace result %0d: taken at cycle %0d as %h %0d, trace has cycle %0d, %h %0d", index, cycle,
+                       word[31:0], word[32], trace_cycle[index], trace_word[index][31:0], trace_word[index][32]));
+        return;
+      end
+    end
+    if (!trace_record && trace_lines != count)
+      fail($sformatf("trace %s holds %0d results, the run took %0d", trace_file, trace_lines, count));
   endtask
 
   // AHB-Lite master
@@ -791,11 +861,14 @@ module asd_tb;
     real  idle_end;
     quiet = 1'b1;
     ready_mode = READY_ALWAYS;
+    if (!trace_record) read_trace();
     setup_case("workload");
     prime_and_enable();
+    trace_origin_beat = beat_total;
     expect_case_results(0, case_results);
     queue_case_beats(0, case_beats);
     wait_results(expect_total, (case_results / lanes + 2) * GROUP_CYCLES);
+    check_trace(result_base, case_results);
 
     groups = case_results / lanes;
     if (groups < 4) fail("workload needs at least four groups");
@@ -1473,6 +1546,8 @@ module asd_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_file=%s", trace_file));
+    trace_record = $test$plusargs("trace_record");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
     if (random_state == 0) random_state = 32'h1;
     $timeformat(-9, 1, " ns", 12);

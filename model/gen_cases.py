@@ -169,6 +169,48 @@ def smallest_dump_shift(totals):
     raise ValueError("no dump shift fits")
 
 
+def steer_row(scene, bank, row, total):
+    """A pixel whose total on one row is `total`, with the other row totals as small as the pixel range allows.
+
+    Least squares over the other rows, with the row total as a constraint. A band that leaves its range is
+    held at its limit and the rest solved again.
+    """
+    coefficients = scene.coefficients.astype(float)
+    others = np.delete(coefficients, row, axis=0)
+    target = coefficients[row]
+    mean = scene.mean_sets[bank]
+    low = np.maximum(-mean, -(1 << (model.PIXEL_BITS - 1)))
+    high = np.minimum(PIXEL_MAX - mean, (1 << (model.PIXEL_BITS - 1)) - 1)
+    differences = np.zeros(BANDS)
+    free = np.ones(BANDS, dtype=bool)
+    while free.any():
+        size = int(free.sum())
+        system = np.zeros((size + 1, size + 1))
+        system[:size, :size] = others[:, free].T @ others[:, free]
+        system[:size, size] = target[free]
+        system[size, :size] = target[free]
+        held_totals = others[:, ~free] @ differences[~free]
+        right = np.append(-others[:, free].T @ held_totals, total - target[~free] @ differences[~free])
+        differences[free] = np.linalg.lstsq(system, right, rcond=None)[0][:size]
+        outside = (differences < low) | (differences > high)
+        if not outside.any():
+            break
+        differences = np.clip(differences, low, high)
+        free &= ~outside
+    return np.rint(mean + differences).astype(np.int64)
+
+
+def guarded_fits(total, dump_shift):
+    """Whether the 22 bits from the guard bit up, read alone, give a dump in range."""
+    guarded = model.to_signed(total << 1 >> dump_shift, DUMP_BITS + 2)
+    return -(1 << DUMP_BITS) - 1 <= guarded <= (1 << DUMP_BITS) - 2
+
+
+def wrapped_dump(total, dump_shift):
+    """The dump that the 22 guarded bits alone would give."""
+    return model.to_signed(model.round_half_up(total, dump_shift), DUMP_BITS)
+
+
 def smallest_res_shift(totals, dump_shift):
     largest = 0
     for row_totals in totals:
@@ -240,6 +282,7 @@ def build_clip_case(scene, stream):
     pixels = draw_scene_pixels(scene, rng, 16, bank, 0)
     pixels[2] = draw_pixel(scene, rng, bank, 0, 12.0)
     pixels[10] = draw_pixel(scene, rng, bank, 2, 9.0)
+    wraps = {0: 1, 15: -1}
 
     # input clips on the bands whose coefficients are smallest, to keep the dumps in range
     column_peak = np.abs(scene.coefficients).max(axis=0)
@@ -262,7 +305,7 @@ def build_clip_case(scene, stream):
         amplitude *= 0.9
     roles[6] = "field"
     dump_shift = smallest_dump_shift([pixel_totals(scene, stream, pixel, bank)[0]
-                                      for n, pixel in enumerate(pixels) if n not in (4, 5)])
+                                      for n, pixel in enumerate(pixels) if n not in (4, 5, *wraps)])
 
     # pixels along the coefficient row with the largest sum, scaled so their dumps just clip on either side
     row = int(np.argmax(np.abs(scene.coefficients).sum(axis=1)))
@@ -274,6 +317,27 @@ def build_clip_case(scene, stream):
             pixels[number] = np.clip(mean + np.rint(sign * signs * amplitude), 0, PIXEL_MAX)
             amplitude *= goal / peak_total(scene, stream, pixels[number], bank)
         roles[number] = "dump"
+
+    # Pixels 0 and 15 each clip one whitening row at 1.6 times 2^(20 + DUMP_SHIFT), above and below. The
+    # guarded bits then read as in range, and the clip shows only in total bit 20 + DUMP_SHIFT against the
+    # sign. The rows are tried in order of their largest other total, to keep every other dump in range.
+    for number, sign in wraps.items():
+        goal = sign * 1.6 * (1 << (DUMP_BITS + dump_shift))
+        candidates = []
+        for row in range(BANDS):
+            candidate = steer_row(scene, bank, row, goal)
+            others = np.delete(scene.coefficients @ (candidate - mean), row)
+            candidates.append((np.abs(others).max(), row, candidate))
+        for _, row, candidate in sorted(candidates, key=lambda entry: entry[:2]):
+            totals, input_clipped = pixel_totals(scene, stream, candidate, bank)
+            clipped = [n for n, total in enumerate(totals)
+                       if not model.fits_signed(model.round_half_up(total, dump_shift), DUMP_BITS)]
+            if not input_clipped and clipped == [row] and guarded_fits(totals[row], dump_shift):
+                pixels[number] = candidate
+                roles[number] = "wrap"
+                break
+        else:
+            raise ValueError(f"no whitening row clips alone for pixel {number}")
 
     # The shift is raised to an even value, because the other cases all run an odd one.
     res_shift = smallest_res_shift([pixel_totals(scene, stream, pixel, bank)[0]
@@ -341,7 +405,8 @@ def check_cases(cases, stream, lanes):
         if role == "clamp":
             assert result.r_bt == 0 and not result.saturated, f"clip: pixel {number} does not clamp"
         else:
-            assert causes[role] and sum(causes.values()) == 1, f"clip: pixel {number} {causes}"
+            cause = "dump" if role == "wrap" else role
+            assert causes[cause] and sum(causes.values()) == 1, f"clip: pixel {number} {causes}"
     for number, result in enumerate(results):
         if number not in clip.roles or clip.roles[number] == "clamp":
             assert not result.saturated, f"clip: pixel {number} saturates"
@@ -364,6 +429,27 @@ def check_cases(cases, stream, lanes):
             assert fields != (result.field_b, result.field_bt), f"clip: pixel {number} hides its clip value"
     if lanes == model.LANES:
         assert sides == {"above", "below"}, f"clip: dumps clip only {sorted(sides)}"
+
+    # clips seen only in the top guarded bit, above and below, each changing both fields
+    shift = clip.settings.dump_shift
+    sides = set()
+    for number, role in clip.roles.items():
+        if role != "wrap" or number >= len(results):
+            continue
+        result = results[number]
+        totals = model.lane_accumulate(stream, result.differences)
+        clipped = [total for total in totals if not model.fits_signed(model.round_half_up(total, shift), DUMP_BITS)]
+        assert len(clipped) == 1, f"clip: pixel {number} clips {len(clipped)} rows"
+        total = clipped[0]
+        assert guarded_fits(total, shift) and model.fits_signed(total, DUMP_BITS + 2 + shift), \
+            f"clip: pixel {number} clips outside the top guarded bit"
+        dumps = [wrapped_dump(total, shift) if value == total else dump
+                 for value, dump in zip(totals, result.energies.dumps)]
+        fields = model.residual_fields(model.norm_energies(dumps, 0), clip.settings.res_shift)[2:4]
+        assert fields[0] != result.field_b and fields[1] != result.field_bt, f"clip: pixel {number} hides its clip"
+        sides.add("above" if total > 0 else "below")
+    if lanes == model.LANES:
+        assert sides == {"above", "below"}, f"clip: guarded bits hide clips only {sorted(sides)}"
     assert clip.settings.res_shift % 2 != cases["workload"].settings.res_shift % 2, "clip: RES_SHIFT parity"
 
     if lanes == model.LANES:

@@ -48,6 +48,24 @@ def test_dump_rounds_then_saturates():
         assert energies.e_z == dump * dump
 
 
+def test_dump_saturates_far_outside_range():
+    # At DUMP_SHIFT 10 a total of about 1.5 to 2 times 2^30 in magnitude has 22 bits from the guard bit
+    # up that still read as a dump in range, so only bit 30 against the sign shows the clip. The first
+    # and last totals are the inner edges of that band.
+    cases = [
+        ((3 << 29) - 512, 524287),
+        (3 << 29, 524287),
+        ((1 << 31) - 1, 524287),
+        (-(1 << 31), -524288),
+        (-(3 << 29) - 513, -524288),
+    ]
+    for total, dump in cases:
+        totals = zero_totals()
+        totals[9] = total
+        energies = model.norm_energies(totals, 10)
+        assert (energies.dumps[9], energies.dump_clipped) == (dump, True), total
+
+
 def test_result_field_saturates():
     energies = model.Energies([], False, (32767 << 4) + 7, 0, 0)
     assert model.residual_fields(energies, 4)[2:] == (32767, 32767, False)

@@ -156,7 +156,7 @@ set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
 set target [dict get $settings UTILIZATION_TARGET]
 set tolerance [dict get $settings UTILIZATION_TOLERANCE]
-puts [format "utilization %.1f%% on the plan's basis, target %s +- %s" $utilization $target $tolerance]
+puts [format "utilization %.1f%% on the plan's basis (%.0f um2 of macros and cells at floorplan), target %s +- %s" $utilization [expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}] $target $tolerance]
 if {abs($utilization - $target) > $tolerance} { fail [format "utilization %.1f%% is outside %s +- %s" $utilization $target $tolerance] }
 set width [expr {[$core dx] / double($dbu)}]
 set height [expr {[$core dy] / double($dbu)}]

@@ -36,6 +36,116 @@ foreach net [lsort -unique [get_nets -quiet -of_objects $clock_pins]] {
 }
 puts "post-CTS: $branch buffers for clock loads farther than 200 um from their driver"
 
+# Early leaves
+# The tree is built without insertion-delay balancing, which saves the 156 delay buffers that ran
+# while the block idled in run 3, so registers behind the root gates are clocked about 1.9 ns
+# after the free-running ones and the local gates. Each tree leaf whose registers (through any
+# local gate) arrive more than 0.25 ns before the clock's mean gets delay cells ahead of its
+# buffer, about 0.6 ns each at the slow corner. A handful of delay cells idle far cheaper than
+# a balanced tree of buffers.
+if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  proc register_arrivals {net} {
+    set arrivals {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set port [get_property $pin lib_pin_name]
+      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_buf* $master]} {
+        set out [get_pins -of_objects $cell -filter "direction == output"]
+        lappend arrivals {*}[register_arrivals [get_nets -of_objects $out]]
+      } elseif {$port eq "CLK" && [string match sg13g2_*df* $master]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    return $arrivals
+  }
+
+  proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+  }
+
+  proc clock_of {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { return "" }
+    return [get_property $clocks name]
+  }
+
+  # A chain of delay cells ahead of one clock pin
+  proc delay_chain {pin deficit} {
+    set count [expr {int($deficit / 0.5)}]
+    set masters [lrepeat $count sg13g2_dlygate4sd3_1]
+    if {$deficit - 0.5 * $count > 0.2} { lappend masters sg13g2_dlygate4sd1_1 }
+    foreach master $masters {
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $master \
+        -buffer_name clkdly_$::delay_cells -net_name clknet_dly_$::delay_cells
+      set pin [get_pins clkdly_$::delay_cells/A]
+      incr ::delay_cells
+    }
+  }
+
+  set ::delay_cells 0
+  foreach clock {clk hclk} {
+    set all_arrivals {}
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+      if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]
+          && [clock_of $pin] eq $clock} {
+        lappend all_arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set target [mean $all_arrivals]
+
+    # Two passes, so that the second trims what the first left
+    for {set pass 0} {$pass < 2} {incr pass} {
+      foreach cell [get_cells -quiet -hierarchical clkbuf_*] {
+        set in_pin [get_pins -of_objects $cell -filter "direction == input"]
+        if {[clock_of $in_pin] ne $clock} continue
+        set out_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set sinks {}
+        set leaf 1
+        foreach load [get_pins -quiet -of_objects $out_net -filter "direction == input"] {
+          if {[string match sg13g2_buf* [get_property [get_cells -of_objects $load] ref_name]]} {
+            set leaf 0
+          } else {
+            lappend sinks $load
+          }
+        }
+
+        # A leaf whose sinks arrive together is delayed as a whole, other sinks one by one
+        set arrivals [register_arrivals $out_net]
+        if {[llength $arrivals] > 0} {
+          set arrivals [lsort -real $arrivals]
+          set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+        }
+        if {$leaf && [llength $arrivals] > 0 && $spread < 0.3} {
+          if {$target - [mean $arrivals] > 0.25} {
+            delay_chain $in_pin [expr {$target - [mean $arrivals]}]
+          }
+        } else {
+          foreach sink $sinks {
+            set master [get_property [get_cells -of_objects $sink] ref_name]
+            if {[string match sg13g2_slgcp* $master]} {
+              set out [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"]
+              set arrivals [register_arrivals [get_nets -of_objects $out]]
+            } elseif {[string match sg13g2_*df* $master]} {
+              set arrivals [list [get_property $sink arrival_max_rise]]
+            } else {
+              continue
+            }
+            if {[llength $arrivals] > 0 && $target - [mean $arrivals] > 0.25} {
+              delay_chain $sink [expr {$target - [mean $arrivals]}]
+            }
+          }
+        }
+      }
+    }
+    puts [format "post-CTS: %s mean register arrival %.3f ns" $clock $target]
+  }
+  puts "post-CTS: $::delay_cells delay cells ahead of early leaves"
+}
+
 # Port budgets follow the built tree
 # The SDC is read again once the tree exists, so that at_mean_arrival gives each port its
 # reference register, then setup and hold are repaired and the cells legalized.

@@ -15,7 +15,10 @@ r02  c888725 global route,  -0.217     -2.2       1,502      1,719      not run 
              stopped        after CTS             endpoints
 r03  321e775 GDS and        -1.450     -20.7      -0.128     0          0 at     676,203    channel select and 110 um channels
              sign-off                             (fast)                router              route; one net misses setup
+r04  213a91b GDS,           -0.736     -2.8       +0.013     0          0 at     680,247    buf_8 tree without insertion delay:
+             timing and                                                  router              idle power down, port skew 2.0 ns
+             layout checks
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
-``r03_channels.rst``.
+``r03_channels.rst``, ``r04_clock_tree_and_repair.rst``.

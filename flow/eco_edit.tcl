@@ -1,0 +1,191 @@
+# Netlist change of the ECO revision on the routed base
+# Sourced by post_route_repair.tcl. The gates follow eco/rtl.patch: TLAST closes the input
+# stage's half and returns its lane counter to 0, and the compare unit skips the lanes after a
+# line's last result. New cells start at the register they serve and are legalized after.
+set eco_cells 0
+
+# Gates that already drive nothing (the tree's dummy loads) are kept by the sweep at the end
+proc eco_unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { return 0 }
+  }
+  return 1
+}
+set eco_kept [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[eco_unloaded $inst]} { dict set eco_kept [$inst getName] 1 }
+}
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "ECO: no net $name" }
+  return $net
+}
+
+proc eco_pin_net {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { error "ECO: no instance $inst_name" }
+  return [[$inst findITerm $pin] getNet]
+}
+
+# A cell beside a reference instance, its pins joined to the given nets
+proc eco_cell {master name near connections} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set reference [$block findInst $near]
+  $inst setLocation {*}[$reference getLocation]
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  incr ::eco_cells
+  return $inst
+}
+
+proc eco_new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Move every load of one net to another
+proc eco_move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+    }
+  }
+}
+
+# Input stage: close on TLAST
+set tlast [[[[ord::get_db_block] findInst input7040] findITerm X] getNet]
+set close [eco_net {u_input/close}]
+set close_eco [eco_new_net u_input/eco_close]
+eco_move_loads $close $close_eco
+eco_cell sg13g2_or2_1 u_input/eco_close_or {u_input/lane\[0\]$_DFFE_PN0P_} \
+  [list A $close B $tlast X $close_eco]
+
+# Input stage: lane counter to 0 on TLAST
+set tlast_n [eco_new_net u_input/eco_tlast_n]
+eco_cell sg13g2_inv_1 u_input/eco_tlast_inv {u_input/lane\[0\]$_DFFE_PN0P_} [list A $tlast Y $tlast_n]
+foreach bit {0 1 2} {
+  set flop "u_input/lane\\\[$bit\\\]\$_DFFE_PN0P_"
+  set old_d [eco_pin_net $flop D]
+  set new_d [eco_new_net u_input/eco_lane_d_$bit]
+  [[[ord::get_db_block] findInst $flop] findITerm D] disconnect
+  [[[ord::get_db_block] findInst $flop] findITerm D] connect $new_d
+  eco_cell sg13g2_and2_1 u_input/eco_lane_and_$bit $flop [list A $old_d B $tlast_n X $new_d]
+}
+
+# Compare unit: start_result is any result_take
+set computing {u_compare/computing$_DFFE_PN0P_}
+set ready {u_compare/word_valid$_DFFE_PN0P_}
+set take_low [eco_new_net u_compare/eco_take_low]
+set take_high [eco_new_net u_compare/eco_take_high]
+set start_result [eco_new_net u_compare/eco_start_result]
+eco_cell sg13g2_nor4_1 u_compare/eco_take_low_nor $computing \
+  [list A [eco_net {result_take\[0\]}] B [eco_net {result_take\[1\]}] C [eco_net {result_take\[2\]}] \
+     D [eco_net {result_take\[3\]}] Y $take_low]
+eco_cell sg13g2_nor4_1 u_compare/eco_take_high_nor $computing \
+  [list A [eco_net {result_take\[4\]}] B [eco_net {result_take\[5\]}] C [eco_net {result_take\[6\]}] \
+     D [eco_net {result_take\[7\]}] Y $take_high]
+eco_cell sg13g2_nand2_1 u_compare/eco_start_result_nand $computing [list A $take_low B $take_high Y $start_result]
+
+# Skipping flop on the unit's gated clock, reset and scan enable of its neighbour
+set skipping [eco_new_net u_compare/skipping]
+set skipping_d [eco_new_net u_compare/eco_skipping_d]
+set skip_n [eco_new_net u_compare/eco_skip_n]
+set skip [eco_new_net u_compare/eco_skip]
+eco_cell sg13g2_nand2_1 u_compare/eco_skip_nand $computing [list A $start_result B $skipping Y $skip_n]
+eco_cell sg13g2_inv_1 u_compare/eco_skip_inv $computing [list A $skip_n Y $skip]
+
+# next_lane = skip || (ready && !tail_valid && !current_extra)
+set ready_q [eco_pin_net $ready Q]
+set tail_valid [eco_pin_net {u_output.tail_valid$_DFFE_PN0P_} Q]
+set current_extra [eco_pin_net {u_compare/current_extra$_SDFFE_PP0P_} Q]
+set free [eco_new_net u_compare/eco_free]
+set hand_over [eco_new_net u_compare/eco_hand_over]
+set next_lane [eco_new_net u_compare/eco_next_lane]
+eco_cell sg13g2_nor2_1 u_compare/eco_free_nor $computing [list A $tail_valid B $current_extra Y $free]
+eco_cell sg13g2_and2_1 u_compare/eco_hand_over_and $computing [list A $ready_q B $free X $hand_over]
+eco_cell sg13g2_or2_1 u_compare/eco_next_lane_or $computing [list A $hand_over B $skip X $next_lane]
+
+# Lane counter: increment on next_lane
+set lane_q {}
+foreach bit {0 1 2} {
+  lappend lane_q [eco_pin_net "u_compare/lane\\\[$bit\\\]\$_DFFE_PN0P_" Q]
+}
+set carry1 [eco_new_net u_compare/eco_lane_carry_1]
+set carry2 [eco_new_net u_compare/eco_lane_carry_2]
+set lane_d {}
+foreach bit {0 1 2} {
+  set flop "u_compare/lane\\\[$bit\\\]\$_DFFE_PN0P_"
+  set inst [[ord::get_db_block] findInst $flop]
+  set new_d [eco_new_net u_compare/eco_lane_d_$bit]
+  [$inst findITerm D] disconnect
+  [$inst findITerm D] connect $new_d
+  lappend lane_d $new_d
+}
+eco_cell sg13g2_xor2_1 u_compare/eco_lane_xor_0 {u_compare/lane\[0\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 0] B $next_lane X [lindex $lane_d 0]]
+eco_cell sg13g2_and2_1 u_compare/eco_lane_carry_and_1 {u_compare/lane\[1\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 0] B $next_lane X $carry1]
+eco_cell sg13g2_xor2_1 u_compare/eco_lane_xor_1 {u_compare/lane\[1\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 1] B $carry1 X [lindex $lane_d 1]]
+eco_cell sg13g2_and2_1 u_compare/eco_lane_carry_and_2 {u_compare/lane\[2\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 1] B $carry1 X $carry2]
+eco_cell sg13g2_xor2_1 u_compare/eco_lane_xor_2 {u_compare/lane\[2\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 2] B $carry2 X [lindex $lane_d 2]]
+
+# skipping <= next_lane ? (lane != 7 && (skipping || word_last)) : skipping
+set not_last_lane [eco_new_net u_compare/eco_not_last_lane]
+set carry_on [eco_new_net u_compare/eco_carry_on]
+set skipping_next [eco_new_net u_compare/eco_skipping_next]
+eco_cell sg13g2_nand3_1 u_compare/eco_not_last_nand $computing \
+  [list A [lindex $lane_q 0] B [lindex $lane_q 1] C [lindex $lane_q 2] Y $not_last_lane]
+eco_cell sg13g2_or2_1 u_compare/eco_carry_on_or $computing [list A $skipping B [eco_net u_output.word_last] X $carry_on]
+eco_cell sg13g2_and2_1 u_compare/eco_skipping_next_and $computing [list A $not_last_lane B $carry_on X $skipping_next]
+eco_cell sg13g2_mux2_1 u_compare/eco_skipping_mux $computing [list A0 $skipping A1 $skipping_next S $next_lane X $skipping_d]
+
+# The flop joins the chain just ahead of computing
+set computing_inst [[ord::get_db_block] findInst $computing]
+set chain_in [eco_pin_net $computing SCD]
+[$computing_inst findITerm SCD] disconnect
+[$computing_inst findITerm SCD] connect $skipping
+eco_cell sg13g2_sdfrbpq_1 {u_compare/skipping$_DFF_PN0_} $computing \
+  [list D $skipping_d Q $skipping SCD $chain_in SCE [eco_pin_net $computing SCE] \
+     RESET_B [eco_pin_net $computing RESET_B] CLK [eco_pin_net $computing CLK]]
+
+# computing and ready load nothing on a skipped lane
+foreach flop [list $computing $ready] name {computing ready} {
+  set inst [[ord::get_db_block] findInst $flop]
+  set old_d [[$inst findITerm D] getNet]
+  set new_d [eco_new_net u_compare/eco_${name}_d]
+  [$inst findITerm D] disconnect
+  [$inst findITerm D] connect $new_d
+  eco_cell sg13g2_and2_1 u_compare/eco_${name}_and $flop [list A $old_d B $skip_n X $new_d]
+}
+
+# Gates left without loads
+set swept 1
+set removed 0
+while {$swept} {
+  set swept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[string match *df* [$master getName]] || [string match *tie* [$master getName]]} continue
+    if {[dict exists $eco_kept [$inst getName]]} continue
+    set loaded [expr {![eco_unloaded $inst]}]
+    if {!$loaded} {
+      odb::dbInst_destroy $inst
+      incr removed
+      set swept 1
+    }
+  }
+}
+puts "ECO: $eco_cells cells added, $removed cells without loads removed"
+
+# Clock and supplies of the new cells
+global_connect

@@ -10,8 +10,9 @@ CONFIG = signoff/asd_top.toml
 SIGNOFF_THREADS ?= 4
 
 include flow/flow.mk
+include eco/eco.mk
 
-.PHONY: ci test model cases bench mutants coverage early checks views signoff
+.PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff
 
 test: ci
 
@@ -49,6 +50,31 @@ checks: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_skew.tcl
 	scripts/idle_power.sh $(FINAL_ODB)
 
-signoff: final
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/asd_top-$(VARIANT)
+# Hand-off views of a revision (VARIANT=base or eco): GDS, abstract LEF, Liberty and SPEF for each
+# corner, netlist and SDC
+VIEWS = $(BUILD)/views/asd_top-$(VARIANT)
+VIEW_ODB = $(BUILD)/asd_top-$(VARIANT)/results/6_final.odb
+
+views: $(VIEW_ODB)
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(VIEW_ODB) ASD_ROOT=$(CURDIR) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_init flow/views.tcl \
+	    > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/asd_top-$(VARIANT)/results/6_final.gds $(VIEWS)/asd_top.gds
+
+# The ECO revision's own checks, on its database
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+
+checks-eco: $(ECO_ODB)
+	scripts/scan_shift.sh $(ECO_ODB) $(ECO_WORK)/reports/scan_chains.txt
+	CHECK_ODB=$(ECO_ODB) openroad -exit -no_init scripts/gating_ratio.tcl
+	CHECK_ODB=$(ECO_ODB) openroad -exit -no_init scripts/clock_skew.tcl
+	scripts/idle_power.sh $(ECO_ODB)
+
+signoff: final eco
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/asd_top-base
+	signoff run $(CONFIG) -D variant=eco -j 8 --out $(BUILD)/signoff/asd_top-eco
 	$(MAKE) checks
+	$(MAKE) checks-eco

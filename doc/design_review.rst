@@ -19,9 +19,9 @@ First review
 2  At line rate a group is followed by idle cycles. Gates    serious  Each gate enable is "running, or drain count not zero".       line_rate
    driven by the run state alone stop the lanes and norm              Result registers are clocked whenever a move or the
    slices before the last dump and move.                              compare unit needs them.
-3  Partial group (ECO), 1,020-pixel line with eight lanes:   serious  TLAST returns the lane counter to 0 and closes the half. A    ECO bench runs (lines of
-   the next line's first pixel lands in an empty lane of              lane-valid bit travels with each pixel. The compare unit      1,020, 1,023 and 1)
-   the running partial group.                                         skips empty lanes.
+3  Partial group (ECO), 1,020-pixel line with eight lanes:   serious  TLAST returns the lane counter to 0 and closes the half. The  ECO runs partial and
+   the next line's first pixel lands in an empty lane of              TLAST bit that each result carries marks the group's last     disable; eco_lines (1,020,
+   the running partial group.                                         valid lane, and the compare unit drops the lanes after it.    1,023 and 1) in eco-bench
 4  Back-to-back groups: group k+1's ``z_0`` dump follows     minor    The residuals are copied from one running sum after ``p_7``   workload
    group k's ``p_11`` by one cycle, so a residual formed              and ``p_11``, fed in order through a queue, so ``z_0`` of
    late reads the new ``E_z``.                                        the next group enters only after ``p_11`` has left.
@@ -92,4 +92,37 @@ fault in the design.
 20 ECO: if the compare unit skips an empty lane without      note     The ECO's skip frees the empty lane's result register.        ECO bench runs
    freeing its result register, the next group never
    starts.
+== ========================================================= ======== ============================================================= ==========================
+
+Review of the ECO revision
+--------------------------
+
+The ECO of requirement 7 (``eco/rtl.patch``: TLAST closes the input stage's
+half and returns its lane counter to 0, and the compare unit takes and drops
+the results of the lanes after a line's last result) was reviewed from the
+requirements and the change alone. The review ran the patched copy with lines
+of 1 to 16 pixels back to back under random TREADY, lines of 1,020, 1,023 and
+1 pixel, stale saturation, last and fill flags left in both halves, framing
+errors on band 0 and band 126 of a partial line, disable right after a partial
+line and inside one behind two full halves, and each reset alone in and right
+after a partial group. Every result was right, TLAST came only at line ends,
+the workload kept its frozen trace cycle for cycle, and nothing stalled. The
+faults it found are outside the RTL.
+
+== ========================================================= ======== ============================================================= ==========================
+#  failing case                                              severity fix                                                           covered by
+== ========================================================= ======== ============================================================= ==========================
+21 Line of 9 pixels, then one of 7: the interface still     moderate ``eco/doc.patch`` gives the ECO revision's interface and     ECO runs partial, disable
+   predicts 2 groups and pixel 9 in lane 1, the ECO gives            spec text, applied with the other patches.                    and eco_lines
+   3 groups and pixel 9 in lane 0. The ECO revision had no
+   interface document.
+22 The ECO bench had 14 runs and one run of 130 s, against  moderate Short lines and disable after a partial line are folded      ECO bench within the
+   the bench limits of twelve runs.                                   into the partial and disable runs; eco_lines runs only in     sign-off's limits
+                                                                      ``make eco-bench``.
+23 In the ECO revision the lane counter is 0 at every line  minor    Kept: removing about 40 flip-flops from the routed chains     listed in README
+   boundary, so the drop of a partial half, its filler               costs more ECO cells and moves than the limits allow.
+   word and the DROPPED count can no longer occur.                    DROPPED reads 0 in the ECO revision.
+24 A line of 8k+1 pixels takes k+1 group times, so a line   minor    The ECO spec text gives the line time, ceil(n/8) groups of    eco_lines
+   of 9 pixels runs at 54,000 pixels/s. Every line of up             9,792 cycles, and the 90 lines/s bound (93.75 at worst).
+   to 1,024 pixels still meets 90 lines/s.
 == ========================================================= ======== ============================================================= ==========================

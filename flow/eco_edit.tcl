@@ -189,3 +189,23 @@ puts "ECO: $eco_cells cells added, $removed cells without loads removed"
 
 # Clock and supplies of the new cells
 global_connect
+
+# Chain report of the revision: the new flop sits ahead of computing
+set base_report [file join [file dirname $route_in] .. reports scan_chains.txt]
+set in [open $base_report]
+set lines [split [string trimright [read $in] \n] \n]
+close $in
+set chain_start 0
+set out_lines {}
+foreach line $lines {
+  if {[string match "chain *" $line]} { set chain_start [llength $out_lines] }
+  if {[string trim $line] eq $computing} {
+    set header [lindex $out_lines $chain_start]
+    lset out_lines $chain_start [lreplace $header 5 5 [expr {[lindex $header 5] + 1}]]
+    lappend out_lines "  u_compare/skipping\$_DFF_PN0_"
+  }
+  lappend out_lines $line
+}
+set out [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $out [join $out_lines \n]
+close $out

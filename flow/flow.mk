@@ -115,3 +115,41 @@ flow-check-fault: $(FLOW_RESULTS)/3_place.odb
 flow-image: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_ODB=$< IMAGE_FILE=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(FLOW_ROOT)/flow/image.tcl
+
+# ECO revision on the routed base
+# The patched RTL of eco/ is synthesised for the equivalence check only. The layout is the base's
+# routed database with the netlist change of flow/eco_edit.tcl, repaired and routed again where
+# it changed, by the same stage as the base's post-route repair.
+ECO_WORK = $(FLOW_ROOT)/build/asd_top-eco
+ECO_RESULTS = $(ECO_WORK)/results
+ECO_STAMPS = $(ECO_WORK)/stamps
+ECO_SRC = $(FLOW_ROOT)/build/eco/src
+ECO_ORFS = cd $(ECO_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk ASD_ROOT=$(FLOW_ROOT) FLOW_VARIANT=eco \
+  WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_WORK)/reports \
+  LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+ECO_INPUTS = $(wildcard $(FLOW_ROOT)/eco/*.patch) $(FLOW_ROOT)/flow/eco_edit.tcl \
+  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/config.mk
+
+.PHONY: eco eco-synth
+
+$(ECO_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
+	$(call flow_stamp,$@,$(ECO_INPUTS) $(FLOW_RESULTS)/6_final.odb)
+
+$(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/eco.hash
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/eco/eco.mk eco-rtl
+	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/reports $(ECO_WORK)/logs $(ECO_WORK)/objects
+	rm -f $(ECO_RESULTS)/1_*
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(ECO_RESULTS)/1_2_yosys.v $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/1_synth.v
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) ROUTE_IN=$(FLOW_RESULTS)/6_final.odb ROUTE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  ECO_EDIT_TCL=$(FLOW_ROOT)/flow/eco_edit.tcl REPAIR_SETUP_MARGIN=0.0 \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_ORFS) do-finish do-gds
+
+eco-synth: $(ECO_RESULTS)/1_synth.v
+eco: $(ECO_RESULTS)/6_final.odb

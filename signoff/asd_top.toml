@@ -1,15 +1,10 @@
-include = "signoff/asd_top.limits.toml"
+# The revision's own file gives its design, files and, for the ECO, the frozen start and targets
+include = ["signoff/asd_top.limits.toml", "signoff/asd_top-$variant.toml"]
 name = "asd_top-$variant"
-design = "design.json"
 patience = 4
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/asd_top-$variant/results/1_synth.v"
-odb = "build/asd_top-$variant/results/6_final.odb"
-gds = "build/asd_top-$variant/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

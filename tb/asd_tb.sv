@@ -694,9 +694,12 @@ module asd_tb;
   bit          mean_known [MEAN_WORDS];
   logic [31:0] shadow_config [3];
 
+  // Case folder, from the project root unless +cases= names another (the ECO copy's)
+  string       case_root = "tests/cases";
+
   task automatic read_case(string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, "/", name, "/"};
     $readmemh({folder, "coef.hex"}, case_coef);
     $readmemh({folder, "mean.hex"}, case_mean);
     $readmemh({folder, "config.hex"}, case_config);
@@ -1546,6 +1549,9 @@ module asd_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("cases=%s", case_root)) begin
+      trace_file = {case_root, "/workload/trace.txt"};
+    end
     void'($value$plusargs("trace_file=%s", trace_file));
     trace_record = $test$plusargs("trace_record");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);

@@ -1,0 +1,24 @@
+# ECO revision: partial groups on TLAST, on the routed base
+# make eco-rtl writes the patched copy and its design file under build/eco.
+design = "build/eco/design.json"
+
+[files]
+synth = "build/asd_top-eco/results/1_synth.v"
+odb = "build/asd_top-eco/results/6_final.odb"
+gds = "build/asd_top-eco/results/6_final.gds"
+
+# Clock tree, macros, ports and outline of the base stay; the new flop hangs on an existing leaf
+[frozen]
+start = "build/asd_top-base/results/6_final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_compare/skipping*"]
+reason = "the compare unit's new skipping flip-flop is a sink added to an existing leaf of its gated clock"
+
+# The revision's own targets
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400

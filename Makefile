@@ -37,7 +37,7 @@ coverage:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-ci: model bench mutants place flow-check flow-check-fault early
+ci: model bench coverage mutants place flow-check flow-check-fault early
 
 # The project's own checks of the targets that signoff does not measure
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb

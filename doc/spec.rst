@@ -199,6 +199,23 @@ least 90% of the flip-flops sit behind a clock gate, so an idle block spends
 its clock power only on the tree up to the gates and the few free-running
 flops.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built of ``sg13g2_buf_8`` with at most eight sinks a leaf, the
+kit's fanout limit, and a buffer every 100 um. It is built without
+insertion-delay balancing, so the root gates and local gates are clocked early
+and their subtrees, which span the die for the lanes and norm slices, set the
+mean register arrival (about 3.9 ns at the slow corner after placement). A
+stock balanced tree needed about 150 always-running delay buffers to bring the
+free-running registers to that arrival, which kept the idle block above its
+power limit. Instead the flow puts delay cells (``sg13g2_dlygate4sd3_1``,
+about 0.5 ns each at the slow corner) ahead of every leaf or sink that would
+arrive more than 0.25 ns early, and a buffer for every clock load farther than
+200 um from its tree driver. Most delay cells sit behind gates, so an idle
+block clocks only the tree up to the gates, the few free-running registers
+and their delay cells.
+
 Memories
 --------
 

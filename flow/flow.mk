@@ -81,12 +81,15 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ORFS) do-5_1_grt
 
-# The routed database is repaired on its own extraction and written again in place.
+# The routed database is repaired on its own extraction and written again in place, twice,
+# because nets that the first round adds carry no parasitics while it repairs.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_repair.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) do-finish do-gds
@@ -135,6 +138,7 @@ ECO_INPUTS = $(wildcard $(FLOW_ROOT)/eco/*.patch) $(FLOW_ROOT)/flow/eco_edit.tcl
 .PHONY: eco eco-synth
 
 $(ECO_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
+	@mkdir -p $(ECO_STAMPS)
 	$(call flow_stamp,$@,$(ECO_INPUTS) $(FLOW_RESULTS)/6_final.odb)
 
 $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/eco.hash

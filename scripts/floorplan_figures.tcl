@@ -6,7 +6,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 # Utilization from the flow check
 # Its figure and verdict are taken as they stand. The check's other findings are left to it.
 catch {exec openroad -exit -no_init $root/flow/check_floorplan.tcl 2>@1} report
-if {![regexp {utilization ([0-9.]+)% on the plan's basis, target ([0-9.]+) \+- ([0-9.]+)} $report -> utilization target tolerance]} {
+if {![regexp {utilization ([0-9.]+)% on the plan's basis \(([0-9]+) um2 of macros and cells at floorplan\), target ([0-9.]+) \+- ([0-9.]+)} $report -> utilization area target tolerance]} {
   puts "floorplan_figures FAIL: flow/check_floorplan.tcl gave no utilization"
   puts $report
   exit 1

@@ -16,7 +16,7 @@ proc trace_clock {iterm} {
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
       sg13g2_slgcp_* { incr gates; set iterm [$inst findITerm CLK] }
-      sg13g2_buf_* - sg13g2_inv_* { set iterm [$inst findITerm A] }
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set iterm [$inst findITerm A] }
       default { return [list "" $gates] }
     }
   }

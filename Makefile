@@ -2,7 +2,7 @@
 #
 #   make ci        what CI runs on every landing
 #   make signoff   every level from a clean checkout to GDS, the ECO included, then sign-off
-#   make views     hand-off views of the base revision
+#   make views     hand-off views of a revision (VIEW=base or eco)
 
 VARIANT ?= base
 BUILD = build
@@ -50,10 +50,11 @@ checks: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_skew.tcl
 	scripts/idle_power.sh $(FINAL_ODB)
 
-# Hand-off views of a revision (VARIANT=base or eco): GDS, abstract LEF, Liberty and SPEF for each
+# Hand-off views of a revision (VIEW=base or eco): GDS, abstract LEF, Liberty and SPEF for each
 # corner, netlist and SDC
-VIEWS = $(BUILD)/views/asd_top-$(VARIANT)
-VIEW_ODB = $(BUILD)/asd_top-$(VARIANT)/results/6_final.odb
+VIEW ?= base
+VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
+VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/results/6_final.odb
 
 views: $(VIEW_ODB)
 	mkdir -p $(VIEWS)
@@ -62,7 +63,7 @@ views: $(VIEW_ODB)
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_init flow/views.tcl \
 	    > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/asd_top-$(VARIANT)/results/6_final.gds $(VIEWS)/asd_top.gds
+	cp $(BUILD)/asd_top-$(VIEW)/results/6_final.gds $(VIEWS)/asd_top.gds
 
 # The ECO revision's own checks, on its database
 ECO_ODB = $(ECO_RESULTS)/6_final.odb

@@ -11,7 +11,7 @@ the change differ.
 Views
 -----
 
-``make views VARIANT=base`` (or ``eco``) writes the hand-off views into
+``make views VIEW=base`` (or ``eco``) writes the hand-off views into
 ``build/views/asd_top-<revision>/``.
 
 =================================== ================================================

@@ -151,8 +151,11 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/eco.hash
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/1_synth.v
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) ROUTE_IN=$(FLOW_RESULTS)/6_final.odb ROUTE_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  ECO_EDIT_TCL=$(FLOW_ROOT)/flow/eco_edit.tcl REPAIR_SETUP_MARGIN=0.0 \
+	  ECO_EDIT_TCL=$(FLOW_ROOT)/flow/eco_edit.tcl REPAIR_SETUP_MARGIN=0.0 PORT_CLOCK_DELAY=0 \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
+	$(ECO_ORFS) REPAIR_SETUP_MARGIN=0.0 PORT_CLOCK_DELAY=0 \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
 	$(ECO_ORFS) do-finish do-gds
 
 eco-synth: $(ECO_RESULTS)/1_synth.v

@@ -46,48 +46,50 @@ if {[info exists ::env(ECO_EDIT_TCL)]} {
   source $::env(ECO_EDIT_TCL)
 }
 
-# Early port registers
+# Early port registers (not in the ECO, whose clock tree is frozen)
 # Port budgets count from the mean clock arrival, and a few free-running port registers of the
 # input stage share leaves with later sinks, so the tree hook leaves them early. Each clk port
 # register more than 0.3 ns before the mean gets delay cells on its own clock pin.
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 1 && [get_property $clocks name] eq "clk"} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+if {![info exists ::env(PORT_CLOCK_DELAY)] || $::env(PORT_CLOCK_DELAY)} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 1 && [get_property $clocks name] eq "clk"} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
     }
   }
-}
-set mean_arrival [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
-set port_registers {}
-foreach path [find_timing_paths -from [get_ports {s_axis_* m_axis_tready}] -path_delay max \
-    -group_path_count 5000 -endpoint_path_count 1] {
-  lappend port_registers [file dirname [get_full_name [get_property $path endpoint]]]
-}
-foreach path [find_timing_paths -to [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast s_axis_tready}] \
-    -path_delay max -group_path_count 5000 -endpoint_path_count 1000] {
-  lappend port_registers [file dirname [get_full_name [get_property $path startpoint]]]
-}
-set port_delays 0
-set delay_index [llength [get_cells -quiet portdly_*]]
-foreach register [lsort -unique $port_registers] {
-  set clock_pin [get_pins -quiet $register/CLK]
-  if {$clock_pin eq "" || ![string match sg13g2_*df* [get_property [get_cells $register] ref_name]]} continue
-  set deficit [expr {$mean_arrival - [get_property $clock_pin arrival_max_rise]}]
-  if {$deficit < 0.3} continue
-  set masters [lrepeat [expr {int($deficit / 0.5)}] sg13g2_dlygate4sd3_1]
-  if {$deficit - 0.5 * [llength $masters] > 0.2} { lappend masters sg13g2_dlygate4sd1_1 }
-  foreach master $masters {
-    insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell $master \
-      -buffer_name portdly_$delay_index -net_name clknet_portdly_$delay_index
-    set clock_pin [get_pins portdly_$delay_index/A]
-    incr delay_index
-    incr port_delays
+  set mean_arrival [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+  set port_registers {}
+  foreach path [find_timing_paths -from [get_ports {s_axis_* m_axis_tready}] -path_delay max \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    lappend port_registers [file dirname [get_full_name [get_property $path endpoint]]]
   }
+  foreach path [find_timing_paths -to [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast s_axis_tready}] \
+      -path_delay max -group_path_count 5000 -endpoint_path_count 1000] {
+    lappend port_registers [file dirname [get_full_name [get_property $path startpoint]]]
+  }
+  set port_delays 0
+  set delay_index [llength [get_cells -quiet portdly_*]]
+  foreach register [lsort -unique $port_registers] {
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {$clock_pin eq "" || ![string match sg13g2_*df* [get_property [get_cells $register] ref_name]]} continue
+    set deficit [expr {$mean_arrival - [get_property $clock_pin arrival_max_rise]}]
+    if {$deficit < 0.3} continue
+    set masters [lrepeat [expr {int($deficit / 0.5)}] sg13g2_dlygate4sd3_1]
+    if {$deficit - 0.5 * [llength $masters] > 0.2} { lappend masters sg13g2_dlygate4sd1_1 }
+    foreach master $masters {
+      insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell $master \
+        -buffer_name portdly_$delay_index -net_name clknet_portdly_$delay_index
+      set clock_pin [get_pins portdly_$delay_index/A]
+      incr delay_index
+      incr port_delays
+    }
+  }
+  puts [format "post-route repair: mean clk arrival %.3f ns, %d delay cells on early port registers" \
+    $mean_arrival $port_delays]
 }
-puts [format "post-route repair: mean clk arrival %.3f ns, %d delay cells on early port registers" \
-  $mean_arrival $port_delays]
 # The margins cover sign-off's maximum-RC extraction, about 11% over this one, and the
 # macros' tight pin slew limits. The ECO passes smaller ones to keep its cell count down.
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.3}]

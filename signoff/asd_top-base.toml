@@ -5,3 +5,9 @@ design = "design.json"
 synth = "build/asd_top-base/results/1_synth.v"
 odb = "build/asd_top-base/results/6_final.odb"
 gds = "build/asd_top-base/results/6_final.gds"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

@@ -7,6 +7,13 @@ synth = "build/asd_top-eco/results/1_synth.v"
 odb = "build/asd_top-eco/results/6_final.odb"
 gds = "build/asd_top-eco/results/6_final.gds"
 
+# The workload of the revision's own cases
+[power]
+mode = "func"
+workload = "+test=workload +cases=build/eco/src/tests/cases"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
 # Clock tree, macros, ports and outline of the base stay; the new flop hangs on an existing leaf
 [frozen]
 start = "build/asd_top-base/results/6_final.odb"

@@ -67,9 +67,3 @@ from = ["hresetn"]
 to = ["u_ahb_reset.stage1", "u_ahb_reset.stage2"]
 modes = ["func"]
 reason = "AHB reset pin, asserted asynchronously and released through reset_sync"
-
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "busy_start_ns"
-to_ns = "busy_end_ns"

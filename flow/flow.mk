@@ -29,7 +29,8 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macros.tcl ro
   fastroute.tcl unit_report.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_chains.tcl timing_report.tcl)
 CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl post_grt.tcl route_extract.tcl post_route_repair.tcl)
+ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl post_grt.tcl)
+REPAIR_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl route_extract.tcl post_route_repair.tcl)
 
 define flow_stamp
 	@mkdir -p $(FLOW_STAMPS)
@@ -56,6 +57,9 @@ $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash flow-force
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash flow-force
 	$(call flow_stamp,$@,$< $(ROUTE_INPUTS))
 
+$(FLOW_STAMPS)/repair.hash: $(FLOW_STAMPS)/route.hash flow-force
+	$(call flow_stamp,$@,$< $(REPAIR_INPUTS))
+
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_WORK)/logs $(FLOW_WORK)/objects
@@ -81,11 +85,15 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ORFS) do-5_1_grt
 
-# The routed database is repaired on its own extraction and written again in place, twice,
-# because nets that the first round adds carry no parasitics while it repairs.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_3_route_before_repair.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_repair.odb
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# The routed database is repaired on its own extraction and written again, twice, because
+# nets that the first round adds carry no extracted parasitics while it repairs. A change of
+# the repair restarts here, from the routed database.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash $(FLOW_RESULTS)/5_3_route_before_repair.odb
+	cp $(FLOW_RESULTS)/5_3_route_before_repair.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_extract

@@ -2,36 +2,42 @@
 # An H-tree leaf can drive registers several hundred um away (the channel C address registers
 # sat 480 um below theirs in run 3, with 360 ps of clock slew). Loads farther than 200 um from
 # their driver are moved to a buffer of their own at their centre, eight at most to a buffer.
+# They are grouped by 150 um tiles first: a net's far loads can lie on both sides of its driver,
+# and one buffer between two such clusters left 600 um of wire on each side (291 ps of clock
+# slew at the typical corner in run 7's first build).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set far_limit [expr {200 * $dbu}]
+set tile [expr {150 * $dbu}]
 set branch 0
 set clock_pins [get_pins -hierarchical -quiet {*/CLK */A_CLK */B_CLK}]
 foreach net [lsort -unique [get_nets -quiet -of_objects $clock_pins]] {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} continue
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set far_loads {}
+  set tiles [dict create]
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-      lappend far_loads [list $x $y $pin]
+      dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $y $pin]
     }
   }
-  set far_loads [lsort -integer -index 0 $far_loads]
-  for {set first 0} {$first < [llength $far_loads]} {incr first 8} {
-    set group [lrange $far_loads $first [expr {$first + 7}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 0]
-      incr sum_y [lindex $load 1]
+  foreach key [lsort [dict keys $tiles]] {
+    set far_loads [lsort -integer -index 0 [dict get $tiles $key]]
+    for {set first 0} {$first < [llength $far_loads]} {incr first 8} {
+      set group [lrange $far_loads $first [expr {$first + 7}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      set count [llength $group]
+      insert_buffer -net $net -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {lindex $load 2}] \
+        -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+        -buffer_name clkbuf_far_$branch -net_name clknet_far_$branch
+      incr branch
     }
-    set count [llength $group]
-    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {lindex $load 2}] \
-      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-      -buffer_name clkbuf_far_$branch -net_name clknet_far_$branch
-    incr branch
   }
 }
 puts "post-CTS: $branch buffers for clock loads farther than 200 um from their driver"
@@ -73,17 +79,18 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
     return [get_property $clocks name]
   }
 
-  # A chain of delay cells ahead of one clock pin
+  # One delay cell ahead of one clock pin, a pass
+  # Each pass puts at most one cell ahead of a pin, the longer one for a deficit of 0.5 ns or
+  # more, so two passes give a leaf at most about 1.1 ns. Runs 4 to 7 built their trees so: the
+  # step meant to chain cells for the whole deficit, but insert_buffer ignores the names given
+  # for a single load and the chain stopped after its first cell. Chaining them in full would add
+  # about 600 cells that switch at every clock edge, against the idle power target.
   proc delay_chain {pin deficit} {
-    set count [expr {int($deficit / 0.5)}]
-    set masters [lrepeat $count sg13g2_dlygate4sd3_1]
-    if {$deficit - 0.5 * $count > 0.2} { lappend masters sg13g2_dlygate4sd1_1 }
-    foreach master $masters {
-      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $master \
-        -buffer_name clkdly_$::delay_cells -net_name clknet_dly_$::delay_cells
-      set pin [get_pins clkdly_$::delay_cells/A]
-      incr ::delay_cells
-    }
+    set master [expr {$deficit >= 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    if {$deficit < 0.2} return
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $master \
+      -buffer_name clkdly_$::delay_cells -net_name clknet_dly_$::delay_cells
+    incr ::delay_cells
   }
 
   set ::delay_cells 0

@@ -17,16 +17,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The resizer times a net that it has changed by wire-load models (EST-0027), which reads
-# optimistic after routing, so a second round on a new extraction follows in the flow.
-# Estimating before reading the SPEF stops insert_buffer (EST-0104).
-read_spef -corner slow $route_spef
-read_spef -corner fast $route_spef
-
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
-
 # Cells and connections before the changes
 set block [ord::get_db_block]
 remove_fillers
@@ -39,12 +29,93 @@ foreach net [$block getNets] {
   }]]
 }
 
-# Repairs
+# Parasitics: every net first gets an estimate from its placement, then the extraction replaces
+# it on the nets that the routing has. A net that the repairs change or add is estimated again
+# from its placement. With the extraction alone, the resizer timed changed nets by wire-load
+# models (EST-0027), as if they had no wire, and buffered long nets with cells too weak for
+# their routes (a buf_1 on 390 fF in run 6). Estimates from global routes served in a first
+# round, but stopped the second (RSZ-0074, a route to three of a net's four pins).
+# Sign-off extracts with the same rules and via resistances, and scales every capacitance by 1.12
+# at the slow corner and by 0.88 at the fast one; the repair reads the extraction so scaled.
+# With the nominal extraction at both corners, the second round of run 7's first build left
+# 0.27 ns of setup at sign-off on paths that it read as met.
+proc corner_spef {spef scale out} {
+  set in [open $spef r]
+  set fd [open $out w]
+  set replaced 0
+  while {[gets $in line] >= 0} {
+    if {!$replaced && $line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $scale PF"
+      set replaced 1
+      puts $fd $line
+      fcopy $in $fd
+      break
+    }
+    puts $fd $line
+  }
+  close $in
+  close $fd
+  if {!$replaced} { error "post-route repair: no '*C_UNIT 1 PF' line in $spef" }
+}
+corner_spef $route_spef 1.12 $::env(RESULTS_DIR)/repair_slow.spef
+corner_spef $route_spef 0.88 $::env(RESULTS_DIR)/repair_fast.spef
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/repair_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/repair_fast.spef
+
+# The SDC is read again with the parasitics in place: at_mean_arrival picks each port's reference
+# register when it is read, and picked without them, the port paths of run 7's first build read
+# +0.026 ns here where sign-off read -0.295 ns. Read again, they read -0.291 ns.
+read_sdc $::env(ASD_SDC)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# Repairs
 if {[info exists ::env(ECO_EDIT_TCL)]} {
   source $::env(ECO_EDIT_TCL)
 }
+
+# The margins cover the estimates of the nets that the repairs change, until the next round
+# extracts them, and the macros' tight pin slew limits. The ECO passes a smaller setup margin
+# to keep its cell count down.
+# repair_design also readies the placer that insert_buffer below needs with these parasitics.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+# Macro outputs
+# repair_design leaves a macro's output net alone where its own estimate of the net stays under
+# the pin's limit and the extraction does not: the mean SRAM's A_DOUT[9] drove 62.5 fF here and
+# 69.8 fF at sign-off, against 64 fF, in runs 6 and 7. Each macro output net over 45 fF gets a
+# buffer at its driver.
+set macro_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+    set net_name [get_full_name $net]
+    set report_file $::env(OBJECTS_DIR)/macro_output_net.txt
+    report_net -digits 4 $net_name > $report_file
+    set fd [open $report_file]
+    set net_report [read $fd]
+    close $fd
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $net_report -> cap]
+        && ![regexp {Total capacitance: ([0-9.]+)} $net_report -> cap]} {
+      error "post-route repair: no capacitance for $net_name"
+    }
+    if {$cap <= 0.045} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name macrobuf_$macro_buffers \
+      -net_name macronet_$macro_buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr macro_buffers
+  }
+}
+puts "post-route repair: $macro_buffers buffers on macro outputs over 45 fF"
 
 # Early port registers (not in the ECO, whose clock tree is frozen)
 # Port budgets count from the mean clock arrival, and a few free-running port registers of the
@@ -62,12 +133,23 @@ if {![info exists ::env(PORT_CLOCK_DELAY)] || $::env(PORT_CLOCK_DELAY)} {
   }
   set mean_arrival [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
   set port_registers {}
-  foreach path [find_timing_paths -from [get_ports {s_axis_* m_axis_tready}] -path_delay max \
-      -group_path_count 5000 -endpoint_path_count 1] {
+  # Every functional port counts, the host's too: a clk register that reaches hrdata is a clk
+  # port register (u_coef_mem/host_fields[40] was 0.66 ns early in run 7's first build).
+  set test_ports [get_ports {scan_in* scan_out* scan_en test_mode rst_n hresetn}]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $test_ports $port] < 0} { lappend inputs $port }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[lsearch -exact $test_ports $port] < 0} { lappend outputs $port }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max \
+      -group_path_count 20000 -endpoint_path_count 1] {
     lappend port_registers [file dirname [get_full_name [get_property $path endpoint]]]
   }
-  foreach path [find_timing_paths -to [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tlast s_axis_tready}] \
-      -path_delay max -group_path_count 5000 -endpoint_path_count 1000] {
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 20000 \
+      -endpoint_path_count 1000] {
     lappend port_registers [file dirname [get_full_name [get_property $path startpoint]]]
   }
   set port_delays 0
@@ -75,14 +157,23 @@ if {![info exists ::env(PORT_CLOCK_DELAY)] || $::env(PORT_CLOCK_DELAY)} {
   foreach register [lsort -unique $port_registers] {
     set clock_pin [get_pins -quiet $register/CLK]
     if {$clock_pin eq "" || ![string match sg13g2_*df* [get_property [get_cells $register] ref_name]]} continue
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1 || [get_property $clocks name] ne "clk"} continue
     set deficit [expr {$mean_arrival - [get_property $clock_pin arrival_max_rise]}]
     if {$deficit < 0.3} continue
     set masters [lrepeat [expr {int($deficit / 0.5)}] sg13g2_dlygate4sd3_1]
     if {$deficit - 0.5 * [llength $masters] > 0.2} { lappend masters sg13g2_dlygate4sd1_1 }
+    # insert_buffer ignores the names given for a single load, so each new cell is found as the
+    # driver of the clock pin's net, and the next one goes ahead of its input.
     foreach master $masters {
       insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell $master \
         -buffer_name portdly_$delay_index -net_name clknet_portdly_$delay_index
-      set clock_pin [get_pins portdly_$delay_index/A]
+      set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+      set delay_cell [get_cells -of_objects $driver]
+      if {[get_property $delay_cell ref_name] ne $master} {
+        error "post-route repair: no $master ahead of [get_full_name $clock_pin]"
+      }
+      set clock_pin [get_pins -of_objects $delay_cell -filter "direction == input"]
       incr delay_index
       incr port_delays
     }
@@ -90,10 +181,7 @@ if {![info exists ::env(PORT_CLOCK_DELAY)] || $::env(PORT_CLOCK_DELAY)} {
   puts [format "post-route repair: mean clk arrival %.3f ns, %d delay cells on early port registers" \
     $mean_arrival $port_delays]
 }
-# The margins cover sign-off's maximum-RC extraction, about 11% over this one, and the
-# macros' tight pin slew limits. The ECO passes smaller ones to keep its cell count down.
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.3}]
-repair_design -slew_margin 30 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 

@@ -62,6 +62,13 @@ corner_spef $route_spef 0.88 $::env(RESULTS_DIR)/repair_fast.spef
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# The ECO's netlist change comes ahead of the parasitics: made after them, it left the estimator
+# inconsistent (EST-0104 in repair_design). Its new nets are estimated, and the nets that it
+# reconnected keep their extraction less the pins that left them.
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+  source $::env(ECO_EDIT_TCL)
+}
 estimate_parasitics -placement
 read_spef -corner slow $::env(RESULTS_DIR)/repair_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/repair_fast.spef
@@ -77,9 +84,6 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 # Repairs
-if {[info exists ::env(ECO_EDIT_TCL)]} {
-  source $::env(ECO_EDIT_TCL)
-}
 
 # The margins cover the estimates of the nets that the repairs change, until the next round
 # extracts them, and the macros' tight pin slew limits. The ECO passes a smaller setup margin
@@ -117,6 +121,58 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
 }
 puts "post-route repair: $macro_buffers buffers on macro outputs over 45 fF"
 
+# Slew left over
+# repair_design also leaves a net alone where its own estimate of the route meets the limit and
+# the extraction does not: in run 7's second round a nand2_2 still drove 470 um to one buffer
+# (1.15 ns, limit 1 ns), and the coefficient write data reached two SRAMs' A_DIN[24] at 0.74 ns
+# (limit 0.595 ns, 0.476 ns at the typical corner). A macro input over 0.45 ns gets a buffer
+# beside it for the loads of its net within 100 um; any other load over 0.85 ns gets one halfway
+# from the driver.
+proc slew_buffer {pin location} {
+  set net [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x0 y0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    if {abs($x - $x0) + abs($y - $y0) <= 100 * $dbu} { lappend loads $load }
+  }
+  insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -buffer_name slewbuf_$::slew_buffers -net_name slewnet_$::slew_buffers \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  incr ::slew_buffers
+}
+set ::slew_buffers 0
+set macro_pins {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_nets -quiet -of_objects $pin] eq "" || [get_property $pin slew_max] <= 0.45} continue
+    if {[string match *CLK [get_full_name $pin]]} continue
+    lappend macro_pins $pin
+  }
+}
+foreach pin $macro_pins {
+  if {[get_property $pin slew_max] <= 0.45} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  slew_buffer $pin [list $x $y]
+}
+set cell_pins {}
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  if {[get_property $pin slew_max] > 0.85 && [llength [get_property $pin clocks]] == 0
+      && ![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend cell_pins $pin
+  }
+}
+foreach pin $cell_pins {
+  if {[get_property $pin slew_max] <= 0.85} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  slew_buffer $pin [list [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]]
+}
+puts "post-route repair: $::slew_buffers buffers on loads still over their slew limits"
+
 # Early port registers (not in the ECO, whose clock tree is frozen)
 # Port budgets count from the mean clock arrival, and a few free-running port registers of the
 # input stage share leaves with later sinks, so the tree hook leaves them early. Each clk port
@@ -133,9 +189,11 @@ if {![info exists ::env(PORT_CLOCK_DELAY)] || $::env(PORT_CLOCK_DELAY)} {
   }
   set mean_arrival [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
   set port_registers {}
-  # Every functional port counts, the host's too: a clk register that reaches hrdata is a clk
-  # port register (u_coef_mem/host_fields[40] was 0.66 ns early in run 7's first build).
-  set test_ports [get_ports {scan_in* scan_out* scan_en test_mode rst_n hresetn}]
+  # Every port counts, the host's and the scan chains' too: sign-off holds scan_en at 0 but still
+  # times scan_in to a chain's first flip-flop and its last one to scan_out, so the ends of the
+  # chains are port registers (u_coef_mem/host_fields[40] was 0.66 ns early in run 7's first
+  # build). The enables and resets have no port registers.
+  set test_ports [get_ports {scan_en test_mode rst_n hresetn}]
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[lsearch -exact $test_ports $port] < 0} { lappend inputs $port }

@@ -18,7 +18,17 @@ r03  321e775 GDS and        -1.450     -20.7      -0.128     0          0 at    
 r04  213a91b GDS,           -0.736     -2.8       +0.013     0          0 at     680,247    buf_8 tree without insertion delay:
              timing and                                                  router              idle power down, port skew 2.0 ns
              layout checks
+r05  213a91b GDS,           -2.058     -24.9      +0.012     0          0 at     680,247    delay cells on early leaves: port
+             timing and                                                  router              skew 19 of 117; idle 12.9%; repair
+             layout checks                                                                   after routing timed blind
+r06  213a91b GDS and        -1.251     -15.6      met        0          not run  680,247    second post-route round and port
+             sign-off                                                                        clock delays; the sign-off run
+                                                                                             ended before its DRC finished
+r07  213a91b GDS and        +0.142     0          +0.028     0          0        680,247    repair on sign-off's parasitics,
+             sign-off                                                                        far loads by tile: base SIGNOFF PASS;
+                                                                                             ECO setup -0.208 ns
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
-``r03_channels.rst``, ``r04_clock_tree_and_repair.rst``.
+``r03_channels.rst``, ``r04_clock_tree_and_repair.rst``,
+``r05_leaf_delay.rst`` (runs 5 and 6), ``r07_repair_parasitics.rst``.

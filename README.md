@@ -8,66 +8,66 @@ flags it when the ratio of the two residual energies passes a threshold. Eight
 lanes work on eight pixels at a time against one coefficient stream from five
 512x64 SRAMs. It is one flat block of about 37,000 cells and 14 SRAM macros,
 clocked at 117.5 MHz, with an AHB-Lite port for the host and AXI4-Stream ports
-for pixels and results.
+for pixels and results. Two revisions are delivered: the base, and an ECO in
+which a line's last pixels start a partial group at once (`eco/README.rst`).
 
-![routed layout](runs/route_r03.png)
+![units of the routed base, run r07](runs/route_r07.png)
 
-The block is **not signed off**. Run r03 (RTL of commit 321e775) is routed to
-GDS with no router or antenna violation, and the whole sign-off command has
-been run on it once. Setup at the slow corner, hold on a few scan-data pins
-and the clock slew of one gated branch still miss (see Status).
+The base revision is **signed off**: `signoff run signoff/asd_top.toml` on run r07 (frozen RTL 213a91b, flow of commit 41e73ed) ends SIGNOFF PASS in both modes, `func` and `shift`, at the slow, typical and fast corners. The ECO revision is **not signed off**: its sign-off run misses setup by 0.208 ns on 2 endpoints and passes every other check.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 213a91b. Every later RTL change needs a reason
+from a report, a review or a failing test, and the ECO changes the RTL only
+through `eco/rtl.patch`. The workload's cycle-stamped result trace
+(`tests/cases/workload/trace.txt`) is compared by the bench from then on.
+
+The outline is fixed: die 2,347.20 x 1,576.26 um (3,699,797 um2), core
+2,308.80 x 1,538.46 um, aspect 1.49, 54.0% utilization on the plan's basis
+(macros and cells at floorplan over the core).
 
 ## Targets and results
 
-| target | specification | result | run |
-|---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), slow corner with OCV | setup -1.45 ns on 24 of 11,425 endpoints (one unrepaired net in the compare unit); **missed** | r03 sign-off |
-| fabric clock | 62.5 MHz, asynchronous | met, worst hclk setup slack +5.67 ns | r03 sign-off |
-| hold | 50 ps uncertainty, slow and fast corners | -0.128 ns worst, 38 endpoints at the fast corner, all on scan-data pins; **missed** | r03 sign-off |
-| throughput | 8 pixels in at most 10,000 cycles | 9,792 cycles a group (96,000 pixels/s) | bench workload |
-| size | about 32,000 cells (ceiling 64,000) | 37,127 cells after synthesis, 34,595 at floorplan without ties | r03 |
-| outline | near 3:2 at 53% utilization | core 2,308.8 x 1,538.5 um (1.50), 53.9% | r03 |
-| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed clean, no antenna violation, DRC and LVS clean | r03 sign-off |
-| IR drop | at most 3% per rail | 0.20% (VDD), 0.16% (VSS), fed from the TopMetal1 pins | r03 sign-off |
-| scan | shift at 25 MHz on eight chains | eight chains (seven clk chains of 720 or 721 flops, one hclk chain of 259); shift simulation passes on the routed netlist; shift setup met, shift hold misses on the scan-data pins listed above | r03 sign-off, scripts |
-| clock gating | at least 90% of flops gated | 96.5% (5,120 of 5,305) | scripts on r03 |
-| idle power | at most 15% of the workload's | 21.1% (6.75 of 31.94 mW, typical corner, extracted), **missed** | scripts on r03 |
+Figures of the base come from run r07 (flow of commit 41e73ed on the frozen RTL),
+those of the ECO from the ECO revision built on it.
 
-The sign-off figures come from `signoff run signoff/asd_top.toml` on run r03
-(record in `runs/r03_channels.rst`). Scan shift, gating ratio and the
-floorplan figures come from the project's own scripts in `scripts/` on r03.
-Idle power comes from `scripts/idle_power.sh` on r03, with activity from the
-workload run on the routed netlist and extracted parasitics.
+| target | specification | base, run r07 | ECO on r07 |
+|---|---|---|---|
+| core clock | 117.5 MHz (8.51 ns), slow corner with OCV | met, setup slack +0.142 ns | setup -0.208 ns on 2 of 11,509 endpoints (u_compare/lane); **missed** |
+| fabric clock | 62.5 MHz, asynchronous | met | met |
+| hold | 50 ps uncertainty, slow and fast corners | met, +0.028 ns worst | met, +0.030 ns worst |
+| clocks | clock-pin slew 150 ps at typical, port registers within 0.5 ns of the mean | met | met |
+| throughput | 8 pixels in at most 10,000 cycles | 9,792 cycles a group (96,000 pixels/s) | 9,792 on full lines; a partial line costs a whole group |
+| size | about 32,000 cells (ceiling 64,000) | 37,127 cells after synthesis | 52 cells added, 4 moved |
+| outline | near 3:2 at 53% utilization | 2,308.8 x 1,538.5 um core (1.50), 54.0% | same |
+| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | DRC 0, LVS clean, no antenna violation | DRC 0, LVS clean, no antenna violation |
+| IR drop | at most 3% per rail | 0.14% (1.68 mV) | 0.14% |
+| scan | shift at 25 MHz on eight chains | shift simulation passes on all 8 chains | shift simulation passes on all 8 chains |
+| clock gating | at least 90% of flops gated | 96.5% (5,160 of 5,345) | 96.5% (5,161 of 5,346) |
+| idle power | at most 15% of the workload's | 14.0% (3.42 of 24.43 mW) | 14.0% (3.42 of 24.43 mW) |
+| ECO | at most 150 cells added and 400 moved, clock tree and macros frozen | | 52 added, 4 moved, clock tree, macros, ports and outline unchanged (frozen passes); met |
+
+The base figures come from `signoff run signoff/asd_top.toml` (recorded in
+`runs/signoff.csv`), the ECO's from `signoff run signoff/asd_top.toml -D
+variant=eco`, and the rest from the project's own scripts in `scripts/`
+(`make checks`, `make checks-eco`): scan shift, four-state reset, gating
+ratio, floorplan figures, clock skew, and idle power at the typical corner on
+the routed netlist with extracted parasitics. Run records are in `runs/`.
 
 ## Status
 
-Closed on r03: bench, coverage, mutants, gate-level simulation, size,
-equivalence of the final netlist with synthesis and with the RTL, placement,
-macros, grid, routing, antennas, power and IR drop, DRC (the kit's deck with
-its extra rules, density not checked) and LVS, parasitics, the SDC and its
-exceptions, corners, the throughput goal. Structure and crossings failed in
-that run only for want of their entries, and pass with them (`--only
-structure,crossings` on the same database). The verdict was SIGNOFF FAIL on
-slack, clocks, electrical and the missing record.
+Closed: every sign-off check of the base (run r07), recorded in `runs/signoff.csv`; coverage 99.9% of lines and 97.6% of branches; the project's own scripts on the base (reset four-state simulation, scan shift on all chains, gating 96.5%, utilization 54.0% at aspect 1.49, idle power 14.0%, clock skew figures) and on the ECO (scan shift, gating, idle power 14.0%, clock skew).
 
-Open, each in `signoff/pending`:
-- Setup at the slow corner: a minimum-size inverter in the compare unit drives
-  a 477 fF net (2.1 ns, slew 3 ns) that repair left behind, and a few other
-  long nets break the 1 ns transition and 300 fF limits. A post-route repair
-  stage is the next work.
-- Hold on 38 scan-data pins between gated clock branches of the coefficient
-  memory and the sequencer, up to -0.128 ns at the fast corner.
-- Clock slew of 360 ps at the typical corner on 22 flip-flops of one gated
-  branch (coefficient channel C address registers), against 150 ps.
-- Idle power at 21.1% against 15%. Most idle power is the clock tree between
-  the clock pins and the clock gates and SRAM clock pins, which stays on when
-  the block idles. Gating the SRAM clocks and hanging the local gates under
-  the root gates is the planned fix.
-- RTL freeze, the recorded figures (`runs/signoff.csv`) and the ECO of
-  requirement 7.
+Open (each in `signoff/pending` with its figure and cause):
+
+- ECO setup: -0.208 ns on 2 endpoints of the compare unit. The ECO taps result nets that small gates drive across the die; its second repair round buffered them on placement estimates that came out short once routed. A third repair round on a new extraction is the next step; it was not run.
+- Weaknesses, listed: three surviving mutants (100, 13, 102, see `tb/README.rst`); the tree hook puts at most one delay cell ahead of a leaf in each of its two passes (run record r07); the own clock-skew script reads a mean clk insertion of 2.74 ns where sign-off reads 4.06 ns, a difference not traced; idle power is 14.0% against 15%, with little margin.
+
+Run records: `runs/r07_repair_parasitics.rst` (findings and intermediate builds).
 
 The design is one flat level, so timing across levels needs no script of its
-own.
+own. The ECO revision is built by script on the base's routed database (`make
+eco`), so the base's RTL and scripts stay as they are.
 
 ## Tools
 
@@ -80,9 +80,12 @@ Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: model tests, bench, mutants, the flow through placement, the floorplan check and its fault test, `signoff --early` on the placed database |
-| `make place`, `make cts`, `make route`, `make final` | the flow to that stage, in `build/asd_top-base/` |
-| `make signoff` | the flow to GDS and the whole sign-off run |
+| `make test` | what CI runs: model tests, bench, coverage, mutants, the flow through placement, the floorplan check and its fault test, `signoff --early` on the placed database |
+| `make place`, `make cts`, `make route`, `make final` | the base flow to that stage, in `build/asd_top-base/` |
+| `make eco` | the ECO revision on the base's routed database, in `build/asd_top-eco/` |
+| `make eco-bench` | the ECO's bench on the patched copy, with the long-line run |
+| `make views VIEW=base` (or `eco`) | hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC |
+| `make signoff` | both revisions to GDS, the whole sign-off run on each, and the own checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Every stage reruns when the content of its inputs changes. `build/` may be a
@@ -96,10 +99,11 @@ files.
 | `rtl/` | SystemVerilog, one module a file; wrappers name the kit's cells and macros |
 | `tb/` | the testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated test vectors; `tests/faults/` bad inputs for the own checks |
+| `tests/cases/` | generated test vectors and the workload trace; `tests/faults/` bad inputs for the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS configuration and the floorplan, pin, grid, scan, clock and repair scripts |
+| `flow/` | ORFS configuration and the floorplan, pin, grid, scan, clock, repair, ECO and view scripts |
+| `eco/` | the ECO revision as patches on a copy, and its make targets |
 | `scripts/` | the project's own checks: scan shift, four-state reset, gating ratio, idle power, floorplan figures, clock skew |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configuration of both revisions, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |

@@ -30,12 +30,17 @@ proc eco_pin_net {inst_name pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
-# A cell beside a reference instance, its pins joined to the given nets
+# A cell beside a reference instance, or at a location {x y} in database units, its pins joined
+# to the given nets
 proc eco_cell {master name near connections} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set reference [$block findInst $near]
-  $inst setLocation {*}[$reference getLocation]
+  if {[llength $near] == 2 && [string is integer -strict [lindex $near 0]]} {
+    $inst setLocation {*}$near
+  } else {
+    set reference [$block findInst $near]
+    $inst setLocation {*}[$reference getLocation]
+  }
   $inst setPlacementStatus PLACED
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
@@ -46,6 +51,24 @@ proc eco_cell {master name near connections} {
 
 proc eco_new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Mean location of the drivers of some nets
+proc eco_drivers_centre {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] != [llength $nets]} { error "ECO: [llength $xs] drivers for [llength $nets] nets" }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
 # Move every load of one net to another
@@ -84,23 +107,31 @@ set ready {u_compare/word_valid$_DFFE_PN0P_}
 set take_low [eco_new_net u_compare/eco_take_low]
 set take_high [eco_new_net u_compare/eco_take_high]
 set start_result [eco_new_net u_compare/eco_start_result]
-eco_cell sg13g2_nor4_1 u_compare/eco_take_low_nor $computing \
-  [list A [eco_net {result_take\[0\]}] B [eco_net {result_take\[1\]}] C [eco_net {result_take\[2\]}] \
-     D [eco_net {result_take\[3\]}] Y $take_low]
-eco_cell sg13g2_nor4_1 u_compare/eco_take_high_nor $computing \
-  [list A [eco_net {result_take\[4\]}] B [eco_net {result_take\[5\]}] C [eco_net {result_take\[6\]}] \
-     D [eco_net {result_take\[7\]}] Y $take_high]
+# Each half's takes are driven beside its lanes' result registers, and the lanes of the upper half
+# lie about 900 um from the unit's control registers. Each NOR4 therefore sits at the centre of
+# its four drivers, so that one net crosses the die and not four: placed beside computing in
+# run 7, the four take nets of the upper half reached it at up to 5.35 ns of slew.
+set takes_low [lmap k {0 1 2 3} { eco_net "result_take\\\[$k\\\]" }]
+set takes_high [lmap k {4 5 6 7} { eco_net "result_take\\\[$k\\\]" }]
+eco_cell sg13g2_nor4_1 u_compare/eco_take_low_nor [eco_drivers_centre $takes_low] \
+  [list A [lindex $takes_low 0] B [lindex $takes_low 1] C [lindex $takes_low 2] \
+     D [lindex $takes_low 3] Y $take_low]
+eco_cell sg13g2_nor4_1 u_compare/eco_take_high_nor [eco_drivers_centre $takes_high] \
+  [list A [lindex $takes_high 0] B [lindex $takes_high 1] C [lindex $takes_high 2] \
+     D [lindex $takes_high 3] Y $take_high]
 eco_cell sg13g2_nand2_1 u_compare/eco_start_result_nand $computing [list A $take_low B $take_high Y $start_result]
 
 # Skipping flop on the unit's gated clock, reset and scan enable of its neighbour
 set skipping [eco_new_net u_compare/skipping]
 set skipping_d [eco_new_net u_compare/eco_skipping_d]
 set skip_n [eco_new_net u_compare/eco_skip_n]
-set skip [eco_new_net u_compare/eco_skip]
 eco_cell sg13g2_nand2_1 u_compare/eco_skip_nand $computing [list A $start_result B $skipping Y $skip_n]
-eco_cell sg13g2_inv_1 u_compare/eco_skip_inv $computing [list A $skip_n Y $skip]
 
-# next_lane = skip || (ready && !tail_valid && !current_extra)
+# next_lane = (start_result && skipping) || (ready && !tail_valid && !current_extra)
+# The upper half's take arrives last, from about 900 um away, so it passes only the NAND2 of
+# start_result, the A21O of next_lane and the select of each lane counter bit's multiplexer. In
+# run 7 it passed seven gates, the counter's carry chain among them, and missed setup by 0.208 ns;
+# in run 8's first build, with the NOR4 at its drivers and the same seven gates, by 0.093 ns.
 set ready_q [eco_pin_net $ready Q]
 set tail_valid [eco_pin_net {u_output.tail_valid$_DFFE_PN0P_} Q]
 set current_extra [eco_pin_net {u_compare/current_extra$_SDFFE_PP0P_} Q]
@@ -109,34 +140,34 @@ set hand_over [eco_new_net u_compare/eco_hand_over]
 set next_lane [eco_new_net u_compare/eco_next_lane]
 eco_cell sg13g2_nor2_1 u_compare/eco_free_nor $computing [list A $tail_valid B $current_extra Y $free]
 eco_cell sg13g2_and2_1 u_compare/eco_hand_over_and $computing [list A $ready_q B $free X $hand_over]
-eco_cell sg13g2_or2_1 u_compare/eco_next_lane_or $computing [list A $hand_over B $skip X $next_lane]
+eco_cell sg13g2_a21o_1 u_compare/eco_next_lane_a21o $computing \
+  [list A1 $start_result A2 $skipping B1 $hand_over X $next_lane]
 
-# Lane counter: increment on next_lane
+# Lane counter: the next count is formed from the count alone, and next_lane selects it
 set lane_q {}
 foreach bit {0 1 2} {
   lappend lane_q [eco_pin_net "u_compare/lane\\\[$bit\\\]\$_DFFE_PN0P_" Q]
 }
-set carry1 [eco_new_net u_compare/eco_lane_carry_1]
-set carry2 [eco_new_net u_compare/eco_lane_carry_2]
-set lane_d {}
+set lane_low_both [eco_new_net u_compare/eco_lane_low_both]
+set lane_inc {}
+foreach bit {0 1 2} { lappend lane_inc [eco_new_net u_compare/eco_lane_inc_$bit] }
+eco_cell sg13g2_inv_1 u_compare/eco_lane_inc_inv_0 {u_compare/lane\[0\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 0] Y [lindex $lane_inc 0]]
+eco_cell sg13g2_xor2_1 u_compare/eco_lane_inc_xor_1 {u_compare/lane\[1\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 1] B [lindex $lane_q 0] X [lindex $lane_inc 1]]
+eco_cell sg13g2_and2_1 u_compare/eco_lane_low_and {u_compare/lane\[2\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 0] B [lindex $lane_q 1] X $lane_low_both]
+eco_cell sg13g2_xor2_1 u_compare/eco_lane_inc_xor_2 {u_compare/lane\[2\]$_DFFE_PN0P_} \
+  [list A [lindex $lane_q 2] B $lane_low_both X [lindex $lane_inc 2]]
 foreach bit {0 1 2} {
   set flop "u_compare/lane\\\[$bit\\\]\$_DFFE_PN0P_"
   set inst [[ord::get_db_block] findInst $flop]
   set new_d [eco_new_net u_compare/eco_lane_d_$bit]
   [$inst findITerm D] disconnect
   [$inst findITerm D] connect $new_d
-  lappend lane_d $new_d
+  eco_cell sg13g2_mux2_1 u_compare/eco_lane_mux_$bit $flop \
+    [list A0 [lindex $lane_q $bit] A1 [lindex $lane_inc $bit] S $next_lane X $new_d]
 }
-eco_cell sg13g2_xor2_1 u_compare/eco_lane_xor_0 {u_compare/lane\[0\]$_DFFE_PN0P_} \
-  [list A [lindex $lane_q 0] B $next_lane X [lindex $lane_d 0]]
-eco_cell sg13g2_and2_1 u_compare/eco_lane_carry_and_1 {u_compare/lane\[1\]$_DFFE_PN0P_} \
-  [list A [lindex $lane_q 0] B $next_lane X $carry1]
-eco_cell sg13g2_xor2_1 u_compare/eco_lane_xor_1 {u_compare/lane\[1\]$_DFFE_PN0P_} \
-  [list A [lindex $lane_q 1] B $carry1 X [lindex $lane_d 1]]
-eco_cell sg13g2_and2_1 u_compare/eco_lane_carry_and_2 {u_compare/lane\[2\]$_DFFE_PN0P_} \
-  [list A [lindex $lane_q 1] B $carry1 X $carry2]
-eco_cell sg13g2_xor2_1 u_compare/eco_lane_xor_2 {u_compare/lane\[2\]$_DFFE_PN0P_} \
-  [list A [lindex $lane_q 2] B $carry2 X [lindex $lane_d 2]]
 
 # skipping <= next_lane ? (lane != 7 && (skipping || word_last)) : skipping
 set not_last_lane [eco_new_net u_compare/eco_not_last_lane]
@@ -209,3 +240,60 @@ foreach line $lines {
 set out [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $out [join $out_lines \n]
 close $out
+
+# Nets that gained pins lose their extraction
+# The repair reads the base's extraction after this change. A net that now reaches a new pin keeps
+# only its old wires there, so the new pin would be timed as if it sat on the driver: in run 7 the
+# first round read the upper half's take nets as met, and once routed they carried 5.35 ns of
+# slew. Such nets are taken out of both corners' parasitics files, so the repair times them by
+# their placement, as it does the new nets. Nets that only lost pins keep their extraction.
+set gained {}
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {![info exists net_pins($name)]} continue
+  foreach iterm [$net getITerms] {
+    set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    if {[lsearch -exact $net_pins($name) $pin] < 0} {
+      lappend gained [string map {\\ {}} $name]
+      break
+    }
+  }
+}
+proc eco_drop_nets {spef names} {
+  set drop [dict create]
+  foreach name $names { dict set drop $name 1 }
+  set in [open $spef r]
+  set out [open $spef.eco w]
+  set indices [dict create]
+  set section ""
+  set skipping 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$skipping} {
+      if {[string match {\*END*} $line]} { set skipping 0 }
+      continue
+    }
+    if {[string match {\*[A-Z]*} $line]} { set section [lindex [split $line] 0] }
+    if {$section eq "*NAME_MAP" && [string match {\*[0-9]*} $line]} {
+      if {[dict exists $drop [string map {\\ {}} [lindex [split $line] 1]]]} {
+        dict set indices [lindex [split $line] 0] 1
+      }
+    } elseif {$section eq "*D_NET" && [dict exists $indices [lindex [split $line] 1]]} {
+      set skipping 1
+      incr dropped
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$dropped == 0 || $dropped != [dict size $indices]} {
+    error "ECO: $dropped of [dict size $indices] mapped nets dropped from $spef ([llength $names] gained pins)"
+  }
+  file rename -force $spef.eco $spef
+  return $dropped
+}
+foreach corner {slow fast} {
+  set dropped [eco_drop_nets $::env(RESULTS_DIR)/repair_$corner.spef $gained]
+}
+puts "ECO: [llength $gained] nets gained pins, $dropped of them lose their extraction"

@@ -141,9 +141,15 @@ ECO_ORFS = cd $(ECO_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-director
   LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 ECO_INPUTS = $(wildcard $(FLOW_ROOT)/eco/*.patch) $(FLOW_ROOT)/flow/eco_edit.tcl \
-  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/config.mk
+  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk
 
 .PHONY: eco eco-synth
+
+# Setup margin of both ECO rounds. Without one, run 7's second round read +0.140 ns on the paths
+# through the change and sign-off read -0.208 ns, since the buffers that it added were timed on
+# placement estimates. The base's in-session worst setup slack was 0.185 ns, so the margin
+# reaches only paths through the change.
+ECO_SETUP_MARGIN = 0.1
 
 $(ECO_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
 	@mkdir -p $(ECO_STAMPS)
@@ -159,10 +165,10 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/eco.hash
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/1_synth.v
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) ROUTE_IN=$(FLOW_RESULTS)/6_final.odb ROUTE_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  ECO_EDIT_TCL=$(FLOW_ROOT)/flow/eco_edit.tcl REPAIR_SETUP_MARGIN=0.0 PORT_CLOCK_DELAY=0 \
+	  ECO_EDIT_TCL=$(FLOW_ROOT)/flow/eco_edit.tcl REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_CLOCK_DELAY=0 \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
-	$(ECO_ORFS) REPAIR_SETUP_MARGIN=0.0 PORT_CLOCK_DELAY=0 \
+	$(ECO_ORFS) REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_CLOCK_DELAY=0 \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
 	$(ECO_ORFS) do-finish do-gds
 

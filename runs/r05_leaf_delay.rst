@@ -59,7 +59,7 @@ looked on time. The second round gives each clk port register more than
 Run 6
 -----
 
-Run 6's figures are in ``README.md`` and ``runs/README.rst``. It is not a
+Run 6's figures are in ``runs/README.rst``. It is not a
 clean rebuild: its first post-route round is run 5's, made before the port
 register step existed, and a clean ``make final`` runs that step in both
 rounds.

@@ -19,6 +19,24 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  # The extraction reaches the timer only through a SPEF: without write_spef and read_spef, the
+  # figures of runs up to 7 counted pin capacitances alone (8.7 fF on a clock net that sign-off
+  # reads at 143 fF).
+  # A few drivers (ties, unloaded outputs) have no wire: more than 5% unannotated fails.
+  set spef_fd [file tempfile spef_file .spef]
+  close $spef_fd
+  write_spef $spef_file
+  with_output_to_variable annotation { report_parasitic_annotation }
+  regexp {Found ([0-9]+) unannotated drivers} $annotation -> drivers
+  read_spef $spef_file
+  file delete $spef_file
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![info exists drivers] || ![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
+      || $drivers == 0 || $unannotated > 0.05 * $drivers} {
+    puts "idle_power FAIL: the extraction leaves drivers without parasitics: $annotation"
+    exit 1
+  }
+  puts "idle_power: parasitics, $unannotated of $drivers drivers without extracted wires"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement

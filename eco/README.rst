@@ -189,3 +189,43 @@ run                     eco-bench    sign-off
 twelve runs             41.0 s       29.9 s
 ``eco_lines``           138.2 s      not run
 ======================= ============ =============
+
+Layout
+------
+
+``make eco`` builds the revision on the base's routed database
+(``build/asd_top-base/results/6_final.odb``) in ``build/asd_top-eco/``. The
+patched RTL is synthesised only for the sign-off's equivalence check. The
+layout is changed by script:
+
+1. ``flow/eco_edit.tcl``, sourced by ``flow/post_route_repair.tcl`` after
+   ``global_route -start_incremental``, adds the gates of the change beside
+   the registers they serve and the ``skipping`` flip-flop beside
+   ``computing``, on the same gated clock leaf, and stitches it into the scan
+   chain just ahead of ``computing``. Each half's NOR4 of ``result_take`` sits
+   at the centre of its four drivers, since the upper half's lanes lie about
+   900 um from the unit's control registers. The lane counter's next value is
+   formed from the count alone and selected by ``next_lane``, so the upper
+   half's take passes only three gates after crossing the die. Gates left
+   without loads are removed. Nets that gained pins lose their base
+   extraction, so the repair times them by placement.
+2. The same script then repairs slew, capacitance, setup (to a margin of
+   0.1 ns) and hold, legalises only new and resized cells, strips the wiring
+   of the nets whose pins changed or moved, and routes them again.
+3. ``flow/route_extract.tcl`` extracts the result, and a second round of the
+   repair works from that extraction.
+4. The flow's ``do-finish`` and ``do-gds`` write the final database and GDS.
+
+The clock tree, macros, ports, pins and outline stay as in the base; the
+sign-off's ``frozen`` check compares them, with the new flip-flop listed as
+the one added sink. Figures of run r08 (record ``runs/r08_eco.rst``):
+
+=========================== ======================================================
+figure                      run r08
+=========================== ======================================================
+cells added, moved          37 and 6 (limits 150 and 400)
+setup, hold                 +0.129 ns (slow), +0.031 ns
+frozen                      ports, clock tree, pins, pin order, outline unchanged
+DRC, LVS, antennas          0 violations, clean, none
+sign-off                    SIGNOFF PASS, both modes, three corners
+=========================== ======================================================

@@ -27,8 +27,15 @@ r06  213a91b GDS and        -1.251     -15.6      met        0          not run 
 r07  213a91b GDS and        +0.142     0          +0.028     0          0        680,247    repair on sign-off's parasitics,
              sign-off                                                                        far loads by tile: base SIGNOFF PASS;
                                                                                              ECO setup -0.208 ns
+r08  213a91b ECO on r07,    +0.129     0          +0.031     0          0        680,247    ECO: late take through three gates,
+             sign-off                                                                        NOR4s at their drivers, nets that
+                                                                                             gained pins timed by placement:
+                                                                                             ECO SIGNOFF PASS, 37 added, 6 moved
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
 ``r03_channels.rst``, ``r04_clock_tree_and_repair.rst``,
-``r05_leaf_delay.rst`` (runs 5 and 6), ``r07_repair_parasitics.rst``.
+``r05_leaf_delay.rst`` (runs 5 and 6), ``r07_repair_parasitics.rst``,
+``r08_eco.rst`` (with worst paths in ``r08_eco_paths.txt`` and the routed
+ECO layout in ``route_r08_eco.png``). Row r08 gives the ECO revision's
+figures; its base is r07's.

@@ -112,7 +112,11 @@ Counted by hand, the netlist change is one OR term on the close signal of
 ``u_input``, and in ``u_compare`` the ``skipping`` flip-flop with about nine
 gates for its next state, the skip decision, the lane counter's enable and
 the ``computing`` and ``ready`` gating: about 12 cells added, well inside the
-ECO's limit of 150. No clock gate is added.
+ECO's limit of 150. No clock gate is added. The layout's script maps it to
+26 cells (the lane counter's next value is formed apart from its select, and
+each half's takes are combined at their drivers; see Layout), removes 6 that
+lose their loads, and the repairs add buffers: the sign-off counts 37 cells
+added and 6 moved in run r08.
 
 The drop of a partly filled half on disable, its filler word and the DROPPED
 counter can no longer be reached, since the lane counter is 0 at every line

@@ -79,3 +79,4 @@ signoff: final eco
 	signoff run $(CONFIG) -D variant=eco -j 8 --out $(BUILD)/signoff/asd_top-eco
 	$(MAKE) checks
 	$(MAKE) checks-eco
+	$(MAKE) checks-eco

@@ -103,3 +103,12 @@ mutants as on the base. The worst paths of build A and the final build are in
 ``make checks-eco`` on this build: scan shift passes on all 8 chains, gating
 96.5% (5,161 of 5,346 flip-flops), mean clk insertion 3.960 ns at the slow
 corner and 1.765 ns at the fast one, idle power 14.0% (4.134 of 29.468 mW).
+
+Base at this commit
+-------------------
+
+The base's database is run 7's, since no input of its stages changed. The
+whole sign-off run on it was repeated at commit 66adb23 (``signoff run
+signoff/asd_top.toml -j 8``, without ``--record``): SIGNOFF PASS, 30 checks
+passed, ``record`` among them (figures within 2% of ``runs/signoff.csv``);
+setup +0.142 ns, hold +0.028 ns.

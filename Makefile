@@ -37,7 +37,20 @@ coverage:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-ci: model bench coverage mutants place flow-check flow-check-fault early
+# Each step runs in turn, and the count says how many ran and passed. The first failure stops
+# the rest, which count as not run.
+CI_STEPS = model bench coverage mutants place flow-check flow-check-fault early
+
+ci:
+	@passed=0; for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$passed passed, 1 failed ($$step), $$(( $(words $(CI_STEPS)) - passed - 1 )) not run"; exit 1; \
+	  fi; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed, 0 not run, of $(words $(CI_STEPS)) steps"; \
+	test $$passed -eq $(words $(CI_STEPS))
 
 # The project's own checks of the targets that signoff does not measure
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb

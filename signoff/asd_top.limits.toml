@@ -92,3 +92,9 @@ load_ff = 15
 [[goal]]
 figure = "bench_group_cycles"
 max = 10000
+
+# outline fixed at RTL freeze: die 2,347.20 x 1,576.26 um, near 3:2, at the planned utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3699000
+max = 3700000

@@ -38,7 +38,7 @@ define flow_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final flow-check flow-check-fault flow-image
+.PHONY: synth floorplan place cts grt route final flow-check flow-check-fault flow-image flow-image-route
 .PHONY: flow-force
 flow-force:
 
@@ -126,6 +126,11 @@ flow-check-fault: $(FLOW_RESULTS)/3_place.odb
 flow-image: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_ODB=$< IMAGE_FILE=$(FLOW_WORK)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(FLOW_ROOT)/flow/image.tcl
+
+# Routed layout in full, and a reduced copy for the README
+flow-image-route: $(FLOW_RESULTS)/6_final.odb
+	IMAGE_ODB=$< IMAGE_FILE=$(FLOW_WORK)/route.png IMAGE_SMALL=$(FLOW_WORK)/route_small.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_ROOT)/flow/image.tcl
 
 # ECO revision on the routed base
 # The patched RTL of eco/ is synthesised for the equivalence check only. The layout is the base's

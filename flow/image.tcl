@@ -1,4 +1,4 @@
-# Picture of the placed layout with the units in colour
+# Picture of a placed or routed layout with the units in colour
 read_db $::env(IMAGE_ODB)
 
 # Highlights need the GUI, which runs the drawing script and closes again.
@@ -21,4 +21,10 @@ gui::show {
 
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 1200.0}] $::env(IMAGE_FILE)
+
+  # Reduced copy for the README, about 1000 px wide
+  if {[info exists ::env(IMAGE_SMALL)]} {
+    set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+    save_image -resolution [expr {$width / 935.0}] $::env(IMAGE_SMALL)
+  }
 } false

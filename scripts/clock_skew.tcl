@@ -8,7 +8,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 # worst over every corner loaded.
 if {![info exists ::env(CHECK_CORNER)]} {
   set failed 0
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     set ::env(CHECK_CORNER) $corner
     if {[catch {exec openroad -exit -no_init -threads 4 [info script] 2>@1} output]} { set failed 1 }
     set lines [lsearch -all -inline [split $output \n] "clock_skew*"]
@@ -18,14 +18,15 @@ if {![info exists ::env(CHECK_CORNER)]} {
     }
     puts [join $lines \n]
   }
-  puts "clock_skew [expr {$failed ? "FAIL" : "PASS"}]: figures above, at the slow and fast corners (the specification sets no skew limit)"
+  puts "clock_skew [expr {$failed ? "FAIL" : "PASS"}]: figures above, at the slow, typical and fast corners (the specification sets no skew limit)"
   exit $failed
 }
 
 # Libraries of one corner
 set corner $::env(CHECK_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_[lindex $suffix 1].lib
@@ -41,23 +42,11 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  # The extraction reaches the timer only through a SPEF: without write_spef and read_spef, the
-  # figures of runs up to 7 counted pin capacitances alone (8.7 fF on a clock net that sign-off
-  # reads at 143 fF).
   # A few drivers (ties, unloaded outputs) have no wire: more than 5% unannotated fails.
-  set spef_fd [file tempfile spef_file .spef]
-  close $spef_fd
-  write_spef $spef_file
-  with_output_to_variable annotation { report_parasitic_annotation }
-  regexp {Found ([0-9]+) unannotated drivers} $annotation -> drivers
-  read_spef $spef_file
-  file delete $spef_file
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![info exists drivers] || ![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
-      || $drivers == 0 || $unannotated > 0.05 * $drivers} {
-    puts "clock_skew $corner: FAIL, the extraction leaves drivers without parasitics: $annotation"
+  source $root/scripts/extract_corner.tcl
+  lassign [extract_corner $corner] unannotated drivers
+  if {$drivers == 0 || $unannotated > 0.05 * $drivers} {
+    puts "clock_skew $corner: FAIL, the extraction leaves drivers without parasitics, $unannotated of $drivers"
     exit 1
   }
   puts "clock_skew $corner: parasitics, $unannotated of $drivers drivers without extracted wires"
@@ -106,6 +95,22 @@ foreach clock {clk hclk} {
     $corner $clock [llength $arrivals] $low $high $mean [expr {$high - $low}] $skew $unclocked [expr {$routed ? "extracted" : "estimated"}] \
     [lindex $names [lindex $order 0]] [lindex $names [lindex $order end]]]
 }
+
+# Delay cells of the clock network, ahead of the clock gates and behind them
+source $root/scripts/clock_classes.tcl
+set channel [file tempfile classes_file .txt]
+close $channel
+write_clock_classes $block $classes_file
+set channel [open $classes_file]
+set counts [dict create delay_cell_ahead 0 delay_cell_gated 0 clock_gate 0 ahead_buffer 0 gated_buffer 0]
+foreach line [split [read $channel] \n] {
+  if {[dict exists $counts [lindex $line 1]]} { dict incr counts [lindex $line 1] }
+}
+close $channel
+file delete $classes_file
+puts "clock_skew $corner: clock network of [dict get $counts ahead_buffer] buffers ahead of the gates, [dict get $counts clock_gate] gates,\
+  [dict get $counts gated_buffer] buffers behind them, delay cells [dict get $counts delay_cell_ahead] ahead and [dict get $counts delay_cell_gated] behind the gates"
+
 if {$clocked != $flops} {
   puts "clock_skew $corner: FAIL, [expr {$flops - $clocked}] of $flops flip-flops have no clock arrival"
   set failed 1

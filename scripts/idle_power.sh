@@ -13,6 +13,8 @@ fail() { echo "idle_power FAIL: $*"; exit 1; }
 cat > "$work/netlist.tcl" <<TCL
 read_db $database
 set block [ord::get_db_block]
+source $root/scripts/clock_classes.tcl
+write_clock_classes \$block $work/classes.txt
 foreach inst [\$block getInsts] { \$inst rename power_cell_[\$inst getId] }
 foreach net [\$block getNets] { if {[llength [\$net getBTerms]] == 0} { \$net rename power_net_[\$net getId] } }
 write_db $work/renamed.odb
@@ -52,7 +54,19 @@ for window in busy idle; do
   echo "idle_power: $window window $from to $to ns"
 done
 
-# Power at the typical corner
-CHECK_ODB=$work/renamed.odb CHECK_SAIF_DIR=$work openroad -exit -no_init -threads 4 "$root/scripts/idle_power.tcl" 2>&1 \
-  | tee "$work/power.log" | grep '^idle_power'
-grep -q '^idle_power PASS' "$work/power.log" || { grep -q '^idle_power FAIL' "$work/power.log" || fail "no verdict, see $work/power.log"; exit 1; }
+# Power at each corner
+# The slow corner binds; typical and fast are recorded. Each corner runs in a session of its own.
+verdict=""
+for corner in slow typ fast; do
+  CHECK_ODB=$work/renamed.odb CHECK_SAIF_DIR=$work CHECK_CORNER=$corner CHECK_CLASSES=$work/classes.txt \
+    openroad -exit -no_init -threads 4 "$root/scripts/idle_power.tcl" > "$work/power_$corner.log" 2>&1
+  grep '^idle_power' "$work/power_$corner.log"
+  ratio=$(awk '$1 == "idle_power" && $2 == "ratio" { print $3 }' "$work/power_$corner.log")
+  [ -n "$ratio" ] || fail "no ratio at the $corner corner, see $work/power_$corner.log"
+  if [ $corner = slow ]; then
+    verdict=$(awk -v ratio="$ratio" 'BEGIN { print (ratio <= 15.0) ? "PASS" : "FAIL" }')
+    slow_ratio=$ratio
+  fi
+done
+echo "idle_power $verdict: idle standard-cell power is $slow_ratio% of the workload's at the slow corner, target at most 15%"
+[ "$verdict" = PASS ]

@@ -1,11 +1,15 @@
-# Standard-cell power over the busy and idle windows at the typical corner
-# Run by scripts/idle_power.sh, with CHECK_ODB and CHECK_SAIF_DIR holding busy.saif and idle.saif.
+# Standard-cell power over the busy and idle windows at one corner
+# Run by scripts/idle_power.sh, with CHECK_ODB, CHECK_CORNER, CHECK_CLASSES and CHECK_SAIF_DIR
+# holding busy.saif and idle.saif.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+set corner $::env(CHECK_CORNER)
+set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+  read_liberty $kit/sg13g2_sram/lib/${macro}_[lindex $suffix 1].lib
 }
 read_db $::env(CHECK_ODB)
 read_sdc $root/constraints/func.sdc
@@ -17,30 +21,27 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  # The extraction reaches the timer only through a SPEF: without write_spef and read_spef, the
-  # figures of runs up to 7 counted pin capacitances alone (8.7 fF on a clock net that sign-off
-  # reads at 143 fF).
   # A few drivers (ties, unloaded outputs) have no wire: more than 5% unannotated fails.
-  set spef_fd [file tempfile spef_file .spef]
-  close $spef_fd
-  write_spef $spef_file
-  with_output_to_variable annotation { report_parasitic_annotation }
-  regexp {Found ([0-9]+) unannotated drivers} $annotation -> drivers
-  read_spef $spef_file
-  file delete $spef_file
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![info exists drivers] || ![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
-      || $drivers == 0 || $unannotated > 0.05 * $drivers} {
-    puts "idle_power FAIL: the extraction leaves drivers without parasitics: $annotation"
+  source $root/scripts/extract_corner.tcl
+  lassign [extract_corner $corner] unannotated drivers
+  if {$drivers == 0 || $unannotated > 0.05 * $drivers} {
+    puts "idle_power FAIL: the extraction leaves drivers without parasitics, $unannotated of $drivers"
     exit 1
   }
-  puts "idle_power: parasitics, $unannotated of $drivers drivers without extracted wires"
+  puts "idle_power: $corner parasitics, $unannotated of $drivers drivers without extracted wires"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 }
+
+# Instance classes of the clock network
+set classes [dict create]
+set channel [open $::env(CHECK_CLASSES)]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] == 2} { dict lappend classes [lindex $line 1] [lindex $line 0] }
+}
+close $channel
+set scene [sta::cmd_scene]
 
 # Sequential, combinational and clock groups, macros and pads left out
 foreach window {busy idle} {
@@ -62,12 +63,42 @@ foreach window {busy idle} {
     set power($window) [expr {$power($window) + $watts}]
     lappend groups [format "%s %.3f" [string tolower $group] [expr {1e3 * $watts}]]
   }
-  puts [format "idle_power: %s %.3f mW of standard cells (%s), %d pins annotated, %d not" $window [expr {1e3 * $power($window)}] \
-    [join $groups ", "] $annotated $missing]
+  puts [format "idle_power: %s %s %.3f mW of standard cells (%s), %d pins annotated, %d not" $corner $window \
+    [expr {1e3 * $power($window)}] [join $groups ", "] $annotated $missing]
+
+  # Split by clock network class: dynamic power of each class, leakage of all standard cells
+  set leakage 0.0
+  set split {}
+  set counted 0.0
+  set running 0
+  foreach name {ahead_buffer clock_gate delay_cell_ahead delay_cell_gated gated_buffer free_flop gated_flop logic} {
+    set dynamic 0.0
+    set members [expr {[dict exists $classes $name] ? [dict get $classes $name] : {}}]
+    foreach cell $members {
+      set inst [sta::find_instance $cell]
+      if {$inst eq "NULL"} {
+        puts "idle_power FAIL: class member $cell is not in the netlist"
+        exit 1
+      }
+      lassign [sta::instance_power $inst $scene] internal switching leak total
+      set dynamic [expr {$dynamic + $internal + $switching}]
+      set leakage [expr {$leakage + $leak}]
+      if {$window eq "idle" && [string match delay_cell* $name] && $internal + $switching > 1e-9} { incr running }
+    }
+    set counted [expr {$counted + $dynamic}]
+    lappend split [format "%s %d cells %.3f" $name [llength $members] [expr {1e3 * $dynamic}]]
+  }
+  set counted [expr {$counted + $leakage}]
+  if {abs($counted - $power($window)) > 0.01 * $power($window)} {
+    puts [format "idle_power FAIL: the classes add up to %.3f mW, report_power gives %.3f mW" [expr {1e3 * $counted}] [expr {1e3 * $power($window)}]]
+    exit 1
+  }
+  puts [format "idle_power: %s %s split in mW, dynamic: %s; leakage of all standard cells %.3f" $corner $window [join $split ", "] [expr {1e3 * $leakage}]]
+  if {$window eq "idle"} {
+    puts "idle_power: $corner idle, $running delay cells of the clock network switch"
+  }
 }
 
 set ratio [expr {100.0 * $power(idle) / $power(busy)}]
-set verdict [expr {$ratio <= 15.0 ? "PASS" : "FAIL"}]
-puts [format "idle_power %s: idle %.3f mW is %.1f%% of busy %.3f mW, target at most 15%% (typical corner, netlist SAIF, parasitics %s)" \
-  $verdict [expr {1e3 * $power(idle)}] $ratio [expr {1e3 * $power(busy)}] [expr {$routed ? "extracted" : "estimated"}]]
-exit [expr {$verdict ne "PASS"}]
+puts [format "idle_power ratio %.2f at %s: idle %.3f mW of busy %.3f mW (netlist SAIF, parasitics %s)" \
+  $ratio $corner [expr {1e3 * $power(idle)}] [expr {1e3 * $power(busy)}] [expr {$routed ? "extracted" : "estimated"}]]

@@ -236,10 +236,13 @@ tied inactive and the bit masks to all ones. All pins sit on each macro's
 bottom edge in Metal2, and the macros block Metal1 to Metal4.
 
 A pixel buffer's port A is written by the input stage and port B read by the
-lane. The halves alternate, so the two ports never meet on one address. The
-mean macro holds set 0 at addresses 0 to 127 and set 1 at 128 to 255. A host
-write to the low half of a coefficient word is staged, and the write to the
-high half writes the whole 64-bit word.
+lane. The halves alternate, so the two ports never meet on one address. Port B
+is enabled only while a group runs, in the same cycles in every lane. Its
+enables are low during ``rst_n`` and whenever no group runs (while STATUS.IDLE
+reads 1, for example), because an idle block must spend no read power in the
+buffers. The mean macro holds set 0 at addresses 0 to 127 and set 1 at 128 to
+255. A host write to the low half of a coefficient word is staged, and the
+write to the high half writes the whole 64-bit word.
 
 Clocks, resets and modes
 ------------------------
@@ -300,9 +303,13 @@ limit is 3% per rail, the block's share of the chip's budget.
 
 Utilization is the macros' area plus the standard-cell area of the netlist at
 floorplan (scan flip-flops in, before the tree and repair) over the core area,
-and the target is 53% in a rectangle near 3:2. The macros take 1,238,800 um2 and the netlist at floorplan 676,200 um2 (run
-r03), so the core is 2,308.8 x 1,538.5 um (3,552,000 um2, 53.9%) inside a 19 um
-margin, a die of 2,347.2 x 1,576.3 um. The plan's first cut of 2,240 x 1,495 um
-was sized for 540,000 um2 of cells. The outline is fixed at RTL freeze from the
-synthesized netlist. The three coefficient channels are 110 um tall, since
+and the target is 53% in a rectangle near 3:2. The outline was derived in run
+r03, before the RTL freeze. The macros take 1,238,800 um2 and r03's netlist at
+floorplan took 676,200 um2, so a core of 2,308.8 x 1,538.5 um (3,552,000 um2)
+gave 53.9%, inside a 19 um margin, for a die of 2,347.2 x 1,576.3 um. The
+plan's first cut of 2,240 x 1,495 um was sized for 540,000 um2 of cells. The
+outline was then fixed at freeze. The frozen RTL gives 680,250 um2 of cells at
+floorplan (run r09), so the same core is at 54.0% on this basis, 1.0 point
+above the 53% target and within the floorplan check's 3-point tolerance.
+The three coefficient channels are 110 um tall, since
 90 um channels overflowed global routing at their mouths (run r02).

@@ -64,19 +64,29 @@ checks: $(FINAL_ODB)
 	scripts/idle_power.sh $(FINAL_ODB)
 
 # Hand-off views of a revision (VIEW=base or eco): GDS, abstract LEF, Liberty and SPEF for each
-# corner, netlist and SDC
+# corner, netlist and SDC of each mode. VIEW_RUN names the run in the header of every written file.
 VIEW ?= base
+VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r10,r09)
 VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
 VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/results/6_final.odb
+VIEW_CPUS ?= 12-14
+VIEW_SESSION = VIEW_DIR=$(VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_REVISION=$(VIEW) VIEW_RUN=$(VIEW_RUN) \
+  ASD_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  taskset -c $(VIEW_CPUS) openroad -threads 3 -exit -no_init -no_splash $(CURDIR)/flow/views.tcl
 
 views: $(VIEW_ODB)
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(VIEW_ODB) ASD_ROOT=$(CURDIR) \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -exit -no_init flow/views.tcl \
-	    > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	for corner in typ slow fast; do for step in parasitics model; do \
+	  VIEW_CORNER=$$corner VIEW_STEP=$$step $(VIEW_SESSION) > $(VIEWS)/views_$${corner}_$$step.log 2>&1 \
+	    || { echo "views: $$step of the $$corner corner failed, see $(VIEWS)/views_$${corner}_$$step.log"; exit 1; }; \
+	done; done
+	for mode in func shift; do \
+	  VIEW_CORNER=typ VIEW_STEP=sdc VIEW_MODE=$$mode $(VIEW_SESSION) > $(VIEWS)/views_$$mode.log 2>&1 \
+	    || { echo "views: $$mode constraints failed, see $(VIEWS)/views_$$mode.log"; exit 1; }; \
 	done
 	cp $(BUILD)/asd_top-$(VIEW)/results/6_final.gds $(VIEWS)/asd_top.gds
+	echo "$(VIEW) $(VIEW_RUN) $$(git -C $(CURDIR) describe --always --dirty)" > $(VIEWS)/run.txt
 
 # The ECO revision's own checks, on its database
 ECO_ODB = $(ECO_RESULTS)/6_final.odb

@@ -12,7 +12,12 @@ Views
 -----
 
 ``make views VIEW=base`` (or ``eco``) writes the hand-off views into
-``build/views/asd_top-<revision>/``.
+``build/views/asd_top-<revision>/``. The abstract, the timing models and the
+constraints of both revisions are also kept in ``views/base/`` and
+``views/eco/``. Each of these files begins with a comment that names its run
+(base r09, eco r10), and sign-off's ``rebuilt`` check holds them equal to the
+ones just built. ``runs/views_manifest.rst`` lists every file of both view
+sets with its size and SHA-256, and ``scripts/view_manifest.sh`` writes it.
 
 =================================== ================================================
 file                                contents
@@ -20,14 +25,31 @@ file                                contents
 ``asd_top.gds``                     layout, SRAM macros merged
 ``asd_top.lef``                     abstract with pins and obstructions
 ``asd_top_{slow,typ,fast}.lib``     timing models, one corner a session
-``asd_top_{slow,typ,fast}.spef``    parasitics of the block
+``asd_top_{slow,typ,fast}.spef``    parasitics at sign-off's RC for the corner
 ``asd_top.v``                       final netlist
-``asd_top.sdc``                     functional constraints as the block reads them
+``asd_top_func.sdc``                functional constraints as the block reads them
+``asd_top_shift.sdc``               scan shift constraints as the block reads them
 =================================== ================================================
 
-The timing models count the SDC's port driving cell (``sg13g2_buf_4``) into
-every input arc, about 25 ps, so hold at the top reads that much better from
-the models than from flat timing.
+The SPEF files are extracted as sign-off extracts, with the kit's via
+resistances, and their capacitances are scaled by 1.12 at the slow corner and
+by 0.88 at the fast one. The SDC files are the mode's constraints read on the
+typical parasitics and written back, so the port budgets name their reference
+registers and need none of the sign-off's Tcl.
+
+The timing models are written without the SDC's port driving cells and loads,
+so that the top's own drivers and loads apply. Each input is characterized at
+the slew that the specification's port driver (``sg13g2_buf_4``) gives it.
+The setup and hold values carry the 5% OCV of the block's own paths, because
+the top's derates reach only a model's delay arcs. At the fast corner,
+``scripts/model_check.tcl`` compares the model with flat timing of the block
+under the same top (``runs/views_models.rst``). In runs r09 and r10 hold
+into the inputs is not optimistic, but setup into the inputs reads up to
+63 ps better than flat timing, and the shortest clock to output is up to
+36 ps too long, since the model has one clock-to-output arc for both setup
+and hold. The check therefore fails. Until that is resolved, setup into the inputs and hold
+at the receivers of the outputs should be timed flat at the top, from
+``asd_top.v``, the SPEF and the SDC.
 
 Outline, pins and supplies
 --------------------------

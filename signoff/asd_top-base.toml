@@ -12,3 +12,20 @@ corner = "slow_1p08V_125C"
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# Hand-off views as committed, equal to those that make views VIEW=base builds
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/asd_top-base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/views/asd_top-base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/asd_top_func.sdc"
+built = "build/views/asd_top-base/asd_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/base/asd_top_shift.sdc"
+built = "build/views/asd_top-base/asd_top_shift.sdc"

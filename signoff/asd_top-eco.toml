@@ -30,3 +30,20 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# Hand-off views as committed, equal to those that make views VIEW=eco builds
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views/asd_top-eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/views/asd_top-eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/asd_top_func.sdc"
+built = "build/views/asd_top-eco/asd_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco/asd_top_shift.sdc"
+built = "build/views/asd_top-eco/asd_top_shift.sdc"

@@ -218,3 +218,8 @@ rises, the AHB port accepts transfers again within twelve hclk cycles and
 After ``rst_n`` the input stage cannot know where the stream stands, so it
 accepts and drops beats up to and including the next TLAST, and is enabled
 from the next line on. The output stage holds TVALID low until the first result.
+
+With ``test_mode`` high the synchronizers are bypassed, and each domain enters
+and leaves reset with its pin, at the same minimum lengths. Before
+``test_mode`` falls, each clock must have had two rising edges since its reset
+pin last rose. Otherwise the domain goes back into reset for up to two cycles.

@@ -1,9 +1,9 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -43,9 +43,10 @@
-                                  results leave; results and counters unaffected
- ``+test=reset_both +seed=3``     both resets at a seeded random point, each reset alone at random
-                                  points of a write and read, then case short
+@@ -46,9 +46,10 @@
+                                  each of 16 cycles from the last beat of a group's pixels, with
+                                  ``hresetn`` at odd offsets and ``test_mode`` high in half of them,
+                                  GROUPS 0 at the first access and again later; then case short
 -``+test=disable``                case short (filler with TLAST, DROPPED = 3), disable in
 -                                 mid-line while IDLE is polled, then case clip with its own
 -                                 settings
@@ -14,7 +14,7 @@
  ``+test=config_busy``            every configuration register, MEAN and both COEF halves written
                                   while running and after disable while still busy: dropped,
                                   ACCESS_DROPPED and its W1C; MEAN and COEF read 0 while busy
-@@ -54,12 +55,23 @@
+@@ -57,12 +58,23 @@
  ``+test=coef_halves``            COEF staging in both orders, MEAN read-back, reserved bits,
                                   read-only registers, ERROR on hsize 0, 1, 3 and unmapped
                                   addresses, transfers to another slave
@@ -44,18 +44,18 @@
  
 --- a/tb/asd_tb.sv
 +++ b/tb/asd_tb.sv
-@@ -10,8 +10,8 @@
+@@ -57,8 +57,8 @@
    localparam int COEF_WORDS = 2560;
    localparam int COEF_USED = 2448;
    localparam int MEAN_WORDS = 256;
--  localparam int BEATS_MAX = 16384;
+-  localparam int BEATS_MAX = 32768;
 -  localparam int RESULTS_MAX = 1024;
 +  localparam int BEATS_MAX = 262144;
 +  localparam int RESULTS_MAX = 4096;
    localparam int AHB_LOG = 16384;
    localparam int AHB_WAIT_LIMIT = 64;
    localparam real HCLK_PERIOD_NS = 16.0;
-@@ -770,9 +770,31 @@
+@@ -873,9 +873,31 @@
      expect_result({last, case_result[pixel][31:0]});
    endtask
  
@@ -88,7 +88,7 @@
    endtask
  
    function automatic int case_line_end(int lines);
-@@ -1169,8 +1191,9 @@
+@@ -1304,8 +1326,9 @@
  
    task automatic test_disable();
      longint      deadline;
@@ -99,7 +99,7 @@
      setup_case("short");
      prime_and_enable();
      expect_case_results(0, case_results);
-@@ -1182,14 +1205,12 @@
+@@ -1317,14 +1340,12 @@
      wait_idle(2 * GROUP_CYCLES);
      check_counters();
  
@@ -117,7 +117,7 @@
      set_enable(1'b0);
      write_reg(ADDR_SHIFT, ~case_config[0]);
      check_status(STATUS_ACCESS_DROPPED, STATUS_ACCESS_DROPPED | STATUS_IDLE);
-@@ -1205,10 +1226,11 @@
+@@ -1340,10 +1361,11 @@
      beat_gap = 0;
      check_counters();
  
@@ -131,7 +131,7 @@
    endtask
  
    task automatic test_config_busy();
-@@ -1309,7 +1331,7 @@
+@@ -1444,7 +1466,7 @@
        check_status(32'h0, STATUS_FRAMING_ERROR);
  
        // One group of other pixels moves the broken slot into the other buffer half
@@ -140,7 +140,7 @@
          read_case("workload");
          if (case_config[0] != shadow_config[0] || case_config[1] != shadow_config[1] ||
              case_config[2] != shadow_config[2])
-@@ -1370,26 +1392,49 @@
+@@ -1505,26 +1527,49 @@
    endtask
  
    task automatic test_partial();
@@ -198,7 +198,7 @@
      wait_idle(1000);
      check_counters();
    endtask
-@@ -1541,6 +1586,32 @@
+@@ -1676,6 +1721,32 @@
      ahb_sync();
    endtask
  
@@ -231,7 +231,7 @@
    // Main
  
    initial begin : main
-@@ -1557,7 +1628,7 @@
+@@ -1695,7 +1766,7 @@
  
      fork
        begin
@@ -240,7 +240,7 @@
          fail("watchdog: run did not finish");
        end
      join_none
-@@ -1575,6 +1646,7 @@
+@@ -1713,6 +1784,7 @@
      else if (test_name == "coef_halves") test_coef_halves();
      else if (test_name == "framing") test_framing();
      else if (test_name == "partial") test_partial();

@@ -27,8 +27,10 @@ yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdce
   > "$work/cells.log" 2>&1 || fail "yosys could not write the cell models"
 
 # Workload on the netlist in Verilator, with SAIF output
+# The bench's pixel-buffer read probes are bound here, so the routed netlist must also keep every
+# read enable low while no group runs, in the workload and its idle window.
 rm -rf "$work/obj"
-verilator --binary --timing --trace-saif -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing --trace-saif -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DPIXEL_READ_PROBES \
   --top-module idle_power_window -Mdir "$work/obj" "$work/cells.v" "$root/scripts/clock_gate_model.v" \
   $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $srams/RM_IHPSG13_1P_256x16_c2_bm_bist.v $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v $srams/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
@@ -39,6 +41,7 @@ verilator --binary --timing --trace-saif -j 4 --timescale 1ns/1ps -Wno-fatal -Wn
 cd "$root"
 timeout 1800 "$work/obj/Vidle_power_window" +test=workload +period_ns=8.51 > "$work/workload.log" 2>&1
 grep -q '^BENCH PASS' "$work/workload.log" || fail "the workload does not pass on the netlist, see $work/workload.log"
+grep -q 'no pixel-buffer read probes bound' "$work/workload.log" && fail "the pixel-buffer read probes are not bound"
 figure() { awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/workload.log"; }
 for window in busy idle; do
   from=$(figure ${window}_start_ns)
@@ -51,6 +54,22 @@ for window in busy idle; do
   # Verilator gives the whole run as DURATION, but counts TC and T1 in the window only
   grep -q '^(TIMESCALE 1ps)' "$work/$window.saif" || fail "$window.saif is not in picoseconds"
   sed -i "s/^(DURATION [0-9]*)/(DURATION $(( (to - from) * 1000 )))/" "$work/$window.saif"
+
+  # The probes' package is a second scope at the top, which OpenSTA's SAIF reader refuses
+  python3 - "$work/$window.saif" <<'PYTHON' || fail "could not take the probe package out of $window.saif"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+start = text.find("(INSTANCE pixel_read_probes")
+if start < 0:
+    sys.exit("no probe package scope in the SAIF")
+depth = 0
+for end in range(start, len(text)):
+    depth += {"(": 1, ")": -1}.get(text[end], 0)
+    if depth == 0:
+        break
+open(path, "w").write(text[:start] + text[end + 1:])
+PYTHON
   echo "idle_power: $window window $from to $to ns"
 done
 

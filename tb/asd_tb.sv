@@ -1,4 +1,51 @@
 // Self-checking top-level testbench of asd_top, one run per +test=NAME
+
+// Read ports of the pixel buffers, as the probes see them
+package pixel_read_probes;
+  int          attached = 0;
+  logic [15:0] read_enable = '0;
+  string       path [16];
+
+  function automatic int attach(string name);
+    int slot;
+    slot = attached;
+    if (slot < 16) path[slot] = name;
+    attached++;
+    return slot;
+  endfunction
+
+  function automatic void sample(int slot, logic enable);
+    if (slot < 16) read_enable[slot] = enable;
+  endfunction
+endpackage
+
+// The sign-off bench may not look inside the design, so the probes are bound only in builds with
+// PIXEL_READ_PROBES defined. They go in by the kit macro's module and pin names, which the RTL and every
+// netlist keep. Icarus has no bind.
+`ifdef PIXEL_READ_PROBES
+module pixel_read_probe
+  import pixel_read_probes::*;
+(
+  input logic B_CLK,
+  input logic B_MEN,
+  input logic B_REN
+);
+
+  int slot;
+
+  initial slot = attach($sformatf("%m"));
+
+  always @(negedge B_CLK) sample(slot, B_MEN || B_REN);
+
+endmodule
+
+bind RM_IHPSG13_2P_256x16_c2_bm_bist pixel_read_probe u_read_probe (
+  .B_CLK (B_CLK),
+  .B_MEN (B_MEN),
+  .B_REN (B_REN)
+);
+`endif
+
 module asd_tb;
 
   timeunit 1ns;
@@ -10,7 +57,7 @@ module asd_tb;
   localparam int COEF_WORDS = 2560;
   localparam int COEF_USED = 2448;
   localparam int MEAN_WORDS = 256;
-  localparam int BEATS_MAX = 16384;
+  localparam int BEATS_MAX = 32768;
   localparam int RESULTS_MAX = 1024;
   localparam int AHB_LOG = 16384;
   localparam int AHB_WAIT_LIMIT = 64;
@@ -152,11 +199,11 @@ module asd_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
-  // Reset tracking: a domain leaves reset on the second rising edge after its pin rises
+  // Reset tracking: a domain leaves reset on the second rising edge after its pin rises, or with the pin in test_mode
   int core_reset_edges = 0;
   int ahb_reset_edges = 0;
-  wire core_in_reset = (core_reset_edges < 2);
-  wire ahb_in_reset = (ahb_reset_edges < 2);
+  wire core_in_reset = test_mode ? !rst_n : (core_reset_edges < 2);
+  wire ahb_in_reset = test_mode ? !hresetn : (ahb_reset_edges < 2);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) core_reset_edges <= 0;
@@ -167,6 +214,12 @@ module asd_tb;
     if (!hresetn) ahb_reset_edges <= 0;
     else if (ahb_reset_edges < 2) ahb_reset_edges <= ahb_reset_edges + 1;
   end
+
+  // No group can run from a core reset, or from a STATUS read with IDLE set, until a write setting CTRL.ENABLE is posted
+  bit          idle_known = 1'b0;
+  bit          core_reset_seen = 1'b0;
+  int unsigned enable_posts = 0;
+  int unsigned enable_last_id = 0;
 
   // Pixel stream source
 
@@ -569,6 +622,11 @@ module asd_tb;
     command.read_value = read_value;
     command.id = ahb_posted;
     if (ahb_posted - ahb_completed >= AHB_LOG) fail("bench AHB command buffer full");
+    if (write && select && address == ADDR_CTRL && data[0]) begin
+      idle_known = 1'b0;
+      enable_posts++;
+      enable_last_id = command.id;
+    end
     ahb_command[ahb_posted % AHB_LOG] = command;
     ahb_posted++;
     id = command.id;
@@ -618,9 +676,12 @@ module asd_tb;
 
   // A STATUS read with IDLE set proves that every result was delivered before the read was served.
   task automatic read_status(output logic [31:0] value);
-    bit enabled;
+    bit          enabled;
+    int unsigned posts;
     enabled = enable_shadow;
+    posts = enable_posts;
     read_reg(ADDR_STATUS, value);
+    if (value[0] && enable_posts == posts) idle_known = 1'b1;
     if ((value & ~(STATUS_IDLE | STATUS_ACCESS_DROPPED | STATUS_FRAMING_ERROR)) != 0)
       fail($sformatf("STATUS reserved bits set: %h", value));
     if (value[0] && enabled) fail("STATUS.IDLE read 1 with CTRL.ENABLE set");
@@ -674,6 +735,45 @@ module asd_tb;
     end
     cycles = int'(ahb_accept_cycle[id % AHB_LOG] - start);
   endtask
+
+  // Pixel-buffer reads
+
+  longint pixel_read_cycles = 0;
+
+  // An enable still on its way through the crossing could land after the reset.
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+    if (enable_posts == 0 || ahb_completed > enable_last_id) idle_known = 1'b1;
+  end
+
+  function automatic string first_probe(logic [15:0] enables);
+    for (int slot = 0; slot < 16; slot++) if (enables[slot] !== 1'b0) return pixel_read_probes::path[slot];
+    return "none";
+  endfunction
+
+  initial begin : pixel_read_check
+    bit          judged;
+    bit          idle;
+    logic [15:0] enables;
+    logic [15:0] every;
+    forever begin
+      @(negedge clk);
+      judged = core_reset_seen;
+      idle = idle_known;
+
+      @(posedge clk);
+      if (!judged) continue;
+      every = 16'((32'd1 << lanes) - 1);
+      enables = pixel_read_probes::read_enable & every;
+      if (idle && enables !== 16'h0)
+        fail($sformatf("pixel-buffer read enabled while no group runs: %s (enables %b)", first_probe(enables),
+                       enables));
+      else if (enables !== 16'h0 && enables !== every)
+        fail($sformatf("pixel buffers not read in the same cycles: enables %b, %s first", enables,
+                       first_probe(enables)));
+      else if (enables === every) pixel_read_cycles++;
+    end
+  end
 
   // Cases
 
@@ -844,6 +944,10 @@ module asd_tb;
     first_access(1'b0, ADDR_CONFIG, '0, 24, value, cycles);
     lanes = int'(value[3:0]);
     if (value !== 32'(LANES_EXPECTED)) fail($sformatf("CONFIG read %h, expected LANES = %0d", value, LANES_EXPECTED));
+    if (pixel_read_probes::attached == 0)
+      $display("asd_tb: no pixel-buffer read probes bound, so their check is off");
+    else if (pixel_read_probes::attached != lanes)
+      fail($sformatf("%0d pixel-buffer read probes bound, %0d lanes", pixel_read_probes::attached, lanes));
     check_reg(ADDR_CTRL, 32'h0);
     check_status(STATUS_IDLE, '1);
     check_reg(ADDR_SHIFT, 32'h0);
@@ -1161,7 +1265,35 @@ module asd_tb;
       previous = value;
       check_status(STATUS_IDLE, STATUS_IDLE | STATUS_ACCESS_DROPPED);
       check_reg(ADDR_CTRL, 32'h0);
+      check_counters();
       repeat (random_range(1, 40)) @(posedge clk);
+    end
+
+    // rst_n in each of 16 cycles from the last beat of a group's pixels, so once in the cycle after the group
+    // starts. Odd offsets take hresetn too, and half of the resets come with test_mode high.
+    for (int offset = 0; offset < 16; offset++) begin
+      bit bypass;
+      bypass = offset % 4 >= 2;
+      prime_and_enable();
+      for (int pixel = 0; pixel < lanes; pixel++) queue_case_pixel(pixel, pixel == lanes - 1);
+      wait_beats(beat_total, 4 * lanes * BANDS);
+      repeat (offset) @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      test_mode = bypass;
+      apply_reset(1'b1, offset % 2 == 1);
+
+      // The synchronizers must have caught up before test_mode falls, or the domain would fall back into reset
+      if (bypass) begin
+        repeat (3) @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        test_mode = 1'b0;
+      end
+      first_access(1'b0, ADDR_GROUPS, '0, 12, value, cycles);
+      if (value !== 32'h0)
+        fail($sformatf("GROUPS read %h after a reset %0d clk cycles from the group's last beat", value, offset));
+      repeat (random_range(20, 200)) @(posedge clk);
+      check_counters();
+      check_status(STATUS_IDLE, '1);
     end
 
     // A short case runs right afterwards
@@ -1587,6 +1719,8 @@ module asd_tb;
     ahb_sync();
     repeat (300) @(posedge clk);
     if (result_count != expect_total) fail($sformatf("%0d of %0d results received", result_count, expect_total));
+    if (pixel_read_probes::attached > 0 && result_count > 0 && pixel_read_cycles == 0)
+      fail("results arrived, but the probes saw no pixel-buffer read");
     $display("asd_tb: %0d results checked, %0d AHB transfers, %0d clk cycles", result_count, ahb_completed,
              clk_cycle);
     $display("BENCH PASS");

@@ -89,15 +89,18 @@ $(FLOW_RESULTS)/5_3_route_before_repair.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# The routed database is repaired on its own extraction and written again, twice, because
-# nets that the first round adds carry no extracted parasitics while it repairs. A change of
-# the repair restarts here, from the routed database.
+# The routed database is repaired on its own extraction and written again, three times, because
+# nets that a round adds carry no extracted parasitics while it repairs. In run r09 the second
+# round's routing left one net 0.2 ns over the slew limit, which the third round finds. A change
+# of the repair restarts here, from the routed database.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash $(FLOW_RESULTS)/5_3_route_before_repair.odb
 	cp $(FLOW_RESULTS)/5_3_route_before_repair.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=5_6_repair
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) do-finish do-gds
@@ -146,7 +149,8 @@ ECO_ORFS = cd $(ECO_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-director
   LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 ECO_INPUTS = $(wildcard $(FLOW_ROOT)/eco/*.patch) $(FLOW_ROOT)/flow/eco_edit.tcl \
-  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/flow.mk
+  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/route_extract.tcl $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/flow.mk
 
 .PHONY: eco eco-synth
 

@@ -210,11 +210,13 @@ mean register arrival (about 3.9 ns at the slow corner after placement). A
 stock balanced tree needed about 150 always-running delay buffers to bring the
 free-running registers to that arrival, which kept the idle block above its
 power limit. Instead the flow puts delay cells (``sg13g2_dlygate4sd3_1``,
-about 0.5 ns each at the slow corner) ahead of every leaf or sink that would
-arrive more than 0.25 ns early, and a buffer for every clock load farther than
-200 um from its tree driver. Most delay cells sit behind gates, so an idle
-block clocks only the tree up to the gates, the few free-running registers
-and their delay cells.
+about 0.6 ns at the slow corner, or ``sg13g2_dlygate4sd1_1`` for a deficit
+under 0.5 ns) ahead of every leaf or sink that would arrive more than 0.25 ns
+early, one cell in each of two passes, and a buffer for every clock load
+farther than 200 um from its tree driver. In run r09 the tree has 591 delay
+cells, 443 of them behind the clock gates. The other 148 sit ahead of local
+gates and free-running registers and run while the block idles, which costs
+0.65 mW of the 3.36 mW idle standard-cell power at the slow corner.
 
 Memories
 --------

@@ -1,7 +1,7 @@
 # asd_top: adaptive subspace detector, IHP SG13G2
 #
 #   make ci        what CI runs on every landing
-#   make signoff   every level from a clean checkout to GDS, the ECO included, then sign-off
+#   make signoff   both revisions from a clean checkout to GDS and views, then sign-off and own checks
 #   make views     hand-off views of a revision (VIEW=base or eco)
 
 VARIANT ?= base
@@ -63,8 +63,9 @@ checks: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/clock_skew.tcl
 	scripts/idle_power.sh $(FINAL_ODB)
 
-# Hand-off views of a revision (VIEW=base or eco): GDS, abstract LEF, Liberty and SPEF for each
-# corner, netlist and SDC of each mode. VIEW_RUN names the run in the header of every written file.
+# Hand-off views of a revision (VIEW=base or eco): GDS, abstract LEF, a late and an early Liberty
+# model and SPEF for each corner, netlist and SDC of each mode. VIEW_RUN names the run in the
+# header of every written file.
 VIEW ?= base
 VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r10,r09)
 VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
@@ -77,7 +78,7 @@ VIEW_SESSION = VIEW_DIR=$(VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_REVISION=$(VIEW) VIEW
 views: $(VIEW_ODB)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for corner in typ slow fast; do for step in parasitics model; do \
+	for corner in typ slow fast; do for step in parasitics model drivers; do \
 	  VIEW_CORNER=$$corner VIEW_STEP=$$step $(VIEW_SESSION) > $(VIEWS)/views_$${corner}_$$step.log 2>&1 \
 	    || { echo "views: $$step of the $$corner corner failed, see $(VIEWS)/views_$${corner}_$$step.log"; exit 1; }; \
 	done; done
@@ -98,8 +99,9 @@ checks-eco: $(ECO_ODB)
 	scripts/idle_power.sh $(ECO_ODB)
 
 signoff: final eco
+	$(MAKE) views VIEW=base
+	$(MAKE) views VIEW=eco
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/asd_top-base
 	signoff run $(CONFIG) -D variant=eco -j 8 --out $(BUILD)/signoff/asd_top-eco
 	$(MAKE) checks
-	$(MAKE) checks-eco
 	$(MAKE) checks-eco

@@ -19,17 +19,18 @@ constraints of both revisions are also kept in ``views/base/`` and
 ones just built. ``runs/views_manifest.rst`` lists every file of both view
 sets with its size and SHA-256, and ``scripts/view_manifest.sh`` writes it.
 
-=================================== ================================================
-file                                contents
-=================================== ================================================
-``asd_top.gds``                     layout, SRAM macros merged
-``asd_top.lef``                     abstract with pins and obstructions
-``asd_top_{slow,typ,fast}.lib``     timing models, one corner a session
-``asd_top_{slow,typ,fast}.spef``    parasitics at sign-off's RC for the corner
-``asd_top.v``                       final netlist
-``asd_top_func.sdc``                functional constraints as the block reads them
-``asd_top_shift.sdc``               scan shift constraints as the block reads them
-=================================== ================================================
+======================================= ================================================
+file                                    contents
+======================================= ================================================
+``asd_top.gds``                         layout, SRAM macros merged
+``asd_top.lef``                         abstract with pins and obstructions
+``asd_top_{slow,typ,fast}.lib``         late timing models, for max analysis
+``asd_top_{slow,typ,fast}_early.lib``   early timing models, for min analysis
+``asd_top_{slow,typ,fast}.spef``        parasitics at sign-off's RC for the corner
+``asd_top.v``                           final netlist
+``asd_top_func.sdc``                    functional constraints as the block reads them
+``asd_top_shift.sdc``                   scan shift constraints as the block reads them
+======================================= ================================================
 
 The SPEF files are extracted as sign-off extracts, with the kit's via
 resistances, and their capacitances are scaled by 1.12 at the slow corner and
@@ -37,19 +38,37 @@ by 0.88 at the fast one. The SDC files are the mode's constraints read on the
 typical parasitics and written back, so the port budgets name their reference
 registers and need none of the sign-off's Tcl.
 
-The timing models are written without the SDC's port driving cells and loads,
-so that the top's own drivers and loads apply. Each input is characterized at
-the slew that the specification's port driver (``sg13g2_buf_4``) gives it.
-The setup and hold values carry the 5% OCV of the block's own paths, because
-the top's derates reach only a model's delay arcs. At the fast corner,
-``scripts/model_check.tcl`` compares the model with flat timing of the block
-under the same top (``runs/views_models.rst``). In runs r09 and r10 hold
-into the inputs is not optimistic, but setup into the inputs reads up to
-63 ps better than flat timing, and the shortest clock to output is up to
-36 ps too long, since the model has one clock-to-output arc for both setup
-and hold. The check therefore fails. Until that is resolved, setup into the inputs and hold
-at the receivers of the outputs should be timed flat at the top, from
-``asd_top.v``, the SPEF and the SDC.
+Each corner has a late and an early model of the cell ``asd_top``. The top
+loads both, the late one for max and the early one for min analysis, for
+example at the slow corner in OpenSTA::
+
+    read_liberty -max views/base/asd_top_slow.lib
+    read_liberty -min views/base/asd_top_slow_early.lib
+
+The two differ only in their clock-to-output tables, which hold the longest
+and the shortest path to each output, timed on the extracted net for loads
+from the pin's own capacitance up to 0.5 pF more. Setup and hold values are
+the same in both. They carry the 5% OCV of the block's own paths, because the
+top's derates reach only a model's delay arcs, and the top must time with the
+same 5% derates on cells and nets.
+
+The models are characterized with the specification's port driver
+(``sg13g2_buf_4``) on every input, clocks included, and without the SDC's
+port loads. The delay that the top itself computes for that driver on the
+model's pin is then taken out of every arc, so the top adds its own driver
+and load once. The standard cells are those of the flow's platform, which the
+flow and sign-off read. The PDK's own copy under ``libs.ref`` is a later
+revision with other pin capacitances, and with it the block's own paths move
+(by 44 ps for setup at ``s_axis_tlast`` in r09 at the fast corner).
+
+``scripts/model_check.tcl`` compares both models of a corner with flat timing
+of the block under the same top (``runs/views_models.rst``). In r09 and r10,
+at the slow, typical and fast corners, none of its 46 figures differs from
+flat timing by more than 0.1 ps. That holds for ``sg13g2_buf_4`` on the
+inputs only. With ``sg13g2_buf_1`` instead, the longest clock to output came
+out 48 ps short, and with ``sg13g2_buf_16`` hold was up to 12 ps optimistic
+(r09, fast corner). A top with other drivers on these pins should therefore
+time the block flat, from ``asd_top.v``, the SPEF and the SDC.
 
 Outline, pins and supplies
 --------------------------

@@ -1,5 +1,5 @@
-# asd_top's fast timing model against flat timing of the block under the same top
-# tclsh scripts/model_check.tcl build/views/asd_top-base [MODEL.lib]
+# asd_top's timing models against flat timing of the block under the same top
+# tclsh scripts/model_check.tcl build/views/asd_top-base [CORNER [LATE.lib EARLY.lib]]
 set root [file dirname [file dirname [file normalize [info script]]]]
 # Largest optimism allowed, in ns
 set tolerance 0.005
@@ -25,14 +25,18 @@ foreach port {hrdata[0] hrdata[31] hreadyout hresp} {
 # wrapper, the SPEF's port nets were left unannotated, and flat timing missed the long wires
 # from the pins to the input buffers.
 if {[info exists ::env(CHECK_SIDE)]} {
+  # Both sides read the standard cells that the flow, sign-off and the views read. The kit's own
+  # copy is a later revision with other pin capacitances, and on the flat side alone it moved
+  # setup at s_axis_tlast by 44 ps.
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set corner $::env(CHECK_CORNER)
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].lib
   if {$::env(CHECK_SIDE) eq "flat"} {
     foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
       read_lef $kit/sg13g2_sram/lef/$macro.lef
-      read_liberty $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+      read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner].lib
     }
     read_verilog $::env(CHECK_NETLIST)
     link_design asd_top
@@ -40,7 +44,8 @@ if {[info exists ::env(CHECK_SIDE)]} {
     report_parasitic_annotation
   } else {
     read_lef $::env(CHECK_LEF)
-    read_liberty $::env(CHECK_MODEL)
+    read_liberty -max $::env(CHECK_LATE)
+    read_liberty -min $::env(CHECK_EARLY)
     read_verilog $root/scripts/model_check_top.v
     link_design asd_chip
   }
@@ -96,14 +101,22 @@ if {[info exists ::env(CHECK_SIDE)]} {
 
 # Both sides
 set views [file normalize [lindex $argv 0]]
+set ::env(CHECK_CORNER) [expr {[llength $argv] > 1 ? [lindex $argv 1] : "fast"}]
+if {$::env(CHECK_CORNER) ni {slow typ fast}} { error "model check: no corner $::env(CHECK_CORNER)" }
 set ::env(CHECK_NETLIST) $views/asd_top.v
-set ::env(CHECK_SPEF) $views/asd_top_fast.spef
+set ::env(CHECK_SPEF) $views/asd_top_$::env(CHECK_CORNER).spef
 set ::env(CHECK_LEF) $views/asd_top.lef
-set ::env(CHECK_MODEL) [file normalize [expr {[llength $argv] > 1 ? [lindex $argv 1] : "$views/asd_top_fast.lib"}]]
-foreach name {CHECK_MODEL CHECK_NETLIST CHECK_SPEF CHECK_LEF} {
+if {[llength $argv] > 2} {
+  set ::env(CHECK_LATE) [file normalize [lindex $argv 2]]
+  set ::env(CHECK_EARLY) [file normalize [lindex $argv 3]]
+} else {
+  set ::env(CHECK_LATE) $views/asd_top_$::env(CHECK_CORNER).lib
+  set ::env(CHECK_EARLY) $views/asd_top_$::env(CHECK_CORNER)_early.lib
+}
+foreach name {CHECK_LATE CHECK_EARLY CHECK_NETLIST CHECK_SPEF CHECK_LEF} {
   if {![file exists $::env($name)]} { error "model check: $name ($::env($name)) does not exist" }
 }
-set work $views/model_check
+set work $views/model_check_$::env(CHECK_CORNER)
 file mkdir $work
 foreach side {flat model} {
   set ::env(CHECK_SIDE) $side
@@ -142,7 +155,7 @@ if {[dict size $figures] != 2 * [dict size $ports]} {
   incr failed
 }
 if {$failed} {
-  puts "MODEL CHECK FAIL: $failed figures optimistic by more than [expr {$tolerance * 1000}] ps or missing ($::env(CHECK_MODEL))"
+  puts "MODEL CHECK FAIL: $failed figures optimistic by more than [expr {$tolerance * 1000}] ps or missing ($::env(CHECK_CORNER): $::env(CHECK_LATE) $::env(CHECK_EARLY))"
   exit 1
 }
-puts "MODEL CHECK PASS: [dict size $figures] figures, none optimistic by more than [expr {$tolerance * 1000}] ps ($::env(CHECK_MODEL))"
+puts "MODEL CHECK PASS: [dict size $figures] figures, none optimistic by more than [expr {$tolerance * 1000}] ps ($::env(CHECK_CORNER): $::env(CHECK_LATE) $::env(CHECK_EARLY))"

@@ -4,6 +4,7 @@ set -eu
 cd "$(dirname "$0")/.."
 out=runs/views_manifest.rst
 files="asd_top.gds asd_top.lef asd_top.v asd_top_slow.lib asd_top_typ.lib asd_top_fast.lib
+  asd_top_slow_early.lib asd_top_typ_early.lib asd_top_fast_early.lib
   asd_top_slow.spef asd_top_typ.spef asd_top_fast.spef asd_top_func.sdc asd_top_shift.sdc"
 
 rows=""

@@ -8,7 +8,7 @@ gds = "build/asd_top-base/results/6_final.gds"
 
 [power]
 mode = "func"
-corner = "slow_1p08V_125C"
+corner = "$power_corner"
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"

@@ -10,7 +10,7 @@ gds = "build/asd_top-eco/results/6_final.gds"
 # The workload of the revision's own cases
 [power]
 mode = "func"
-corner = "slow_1p08V_125C"
+corner = "$power_corner"
 workload = "+test=workload +cases=build/eco/src/tests/cases"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"

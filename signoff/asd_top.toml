@@ -5,6 +5,8 @@ patience = 4
 
 [vars]
 variant = "base"
+# power and IR drop at the specification's corner; -D power_corner=typ_1p20V_25C records the typical one
+power_corner = "slow_1p08V_125C"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

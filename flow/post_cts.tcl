@@ -46,9 +46,10 @@ puts "post-CTS: $branch buffers for clock loads farther than 200 um from their d
 # The tree is built without insertion-delay balancing, which saves the 156 delay buffers that ran
 # while the block idled in run 3, so registers behind the root gates are clocked about 1.9 ns
 # after the free-running ones and the local gates. Each tree leaf whose registers (through any
-# local gate) arrive more than 0.25 ns before the clock's mean gets delay cells ahead of its
-# buffer, about 0.6 ns each at the slow corner. A handful of delay cells idle far cheaper than
-# a balanced tree of buffers.
+# local gate) arrive more than 0.25 ns before the clock's mean gets one delay cell ahead of its
+# buffer in each of two passes, about 0.6 ns (dlygate4sd3) or 0.3 ns (dlygate4sd1) at the slow
+# corner. Run r09 has 591 such cells, 148 of them ahead of the gates, which run while the block
+# idles: far cheaper than a balanced tree of buffers.
 if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

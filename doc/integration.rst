@@ -74,11 +74,30 @@ Outline, pins and supplies
 --------------------------
 
 The die is 2,347.20 x 1,576.26 um (3,699,797 um2) and the core 2,308.80 x
-1,538.46 um. Pixels enter on the west edge, results leave on the east edge,
-AHB is on the north edge, and clocks, resets and scan are on the south edge.
-Signals use Metal2 to Metal5. VDD and VSS are TopMetal1 straps across the
-whole block. The chip's grid joins them from TopMetal2, which the block leaves
-free.
+1,538.46 um, the same in both revisions. Pins sit on the die edge
+(``scripts/integration_figures.tcl`` on runs r09 and r10):
+
+====== ======= ===== ===========================================================
+edge   layer   pins  ports
+====== ======= ===== ===========================================================
+west   Metal3  19    ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+east   Metal3  35    ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+north  Metal2  90    AHB-Lite slave
+south  Metal2  22    ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+====== ======= ===== ===========================================================
+
+VDD and VSS are vertical TopMetal1 straps, 2.2 um wide, across the whole
+height of the die, alternating at a pitch of 75.6 um: 31 VSS straps from
+x = 31.7 um and 30 VDD straps from x = 69.5 um. Each strap is a pin. The
+chip's TopMetal2 grid must run horizontally across the block and drop
+TopVia2 onto every strap it crosses. The block uses nothing above TopMetal1.
+Sign-off fed the block over these pins and read a static drop of 0.14% at the
+slow corner and 0.136% (1.63 mV) at the typical corner in run r09, against a
+limit of 3% per rail.
+
+The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, so the
+top routes nothing across the block below TopMetal2 and reaches the pins
+only from outside the die edge.
 
 Clocks and port timing
 ----------------------
@@ -86,13 +105,73 @@ Clocks and port timing
 Port budgets in ``constraints/func.sdc`` count from the mean clock arrival at
 the block's registers, as the top's constraints must. The input and output
 delays (3.4 ns on pixels, 4.2 ns on results, 7.2 ns each way on AHB) are the
-specification's. Mean arrivals and the spread of the port registers around
-them are in the sign-off figures of ``runs/signoff.csv``.
+specification's. The timing models carry the insertion delay in their arcs,
+so the top times its side of each budget from the clock at the block's
+``clk`` and ``hclk`` pins. Insertion delay at the flip-flops' clock pins, in
+ns, without OCV (``scripts/clock_skew.tcl``):
 
-Resets are asynchronous and released through synchronizers inside the block.
-Their minimum lengths and the recovery times are in ``interface.rst``. Scan
-has eight chains, seven on ``clk`` and one on ``hclk``, shifted at 25 MHz with
-``scan_en`` high and ``test_mode`` high.
+======== ======= ======================= =======================
+corner   clock   r09 min / mean / max    r10 min / mean / max
+======== ======= ======================= =======================
+slow     clk     2.199 / 4.109 / 4.693   2.207 / 4.113 / 4.696
+slow     hclk    1.286 / 1.441 / 1.493   1.286 / 1.441 / 1.493
+typical  clk     1.369 / 2.569 / 2.965   1.374 / 2.571 / 2.966
+typical  hclk    0.825 / 0.923 / 0.957   0.826 / 0.923 / 0.957
+fast     clk     0.909 / 1.716 / 2.007   0.910 / 1.718 / 2.008
+fast     hclk    0.562 / 0.627 / 0.654   0.562 / 0.627 / 0.654
+======== ======= ======================= =======================
+
+The earliest clk registers are the crossing's synchronizers and the channel
+registers beside the coefficient macros. The port registers lie near the mean,
+within sign-off's limit in both revisions.
+
+Resets and scan
+---------------
+
+Both resets are asynchronous, at least 8 hclk periods (128 ns) long, with both
+clocks running, and are released through two-stage synchronizers, so a
+domain leaves reset on the second rising edge of its clock after the pin
+rises. ``interface.rst`` gives what each reset clears and the recovery of the
+AHB port (transfers accepted again within twelve hclk cycles of ``rst_n``
+rising, eight of ``hresetn``). With ``test_mode`` high the synchronizers are
+bypassed.
+
+Scan has eight chains, shifted at 25 MHz with ``scan_en`` and ``test_mode``
+high. Chains 0 to 6 run on ``clk`` and chain 7 on ``hclk``. The flow stitches
+each chain by location and writes its order, from ``scan_in`` to
+``scan_out``, into ``build/asd_top-<revision>/reports/scan_chains.txt``.
+
+======== ===== ========== ==========
+chain    clock r09 length r10 length
+======== ===== ========== ==========
+0        clk   726        726
+1        clk   727        728
+2        clk   726        726
+3        clk   727        727
+4        clk   726        726
+5        clk   727        727
+6        clk   727        727
+7        hclk  259        259
+======== ===== ========== ==========
+
+The ECO's new flip-flop (``u_compare/skipping``) joins chain 1. The shift
+constraints are ``views/<revision>/asd_top_shift.sdc``.
+
+Figures of each revision
+------------------------
+
+========================================= ======================= =======================
+figure                                    base, run r09           ECO, run r10
+========================================= ======================= =======================
+verdict (``runs/r09_r10_signoff.txt``)    open on one slew item   SIGNOFF PASS
+setup slack, slow corner with OCV         +0.296 ns               +0.138 ns
+hold slack, slow and fast corners         +0.027 ns               +0.031 ns
+clock-pin slew at typical                 106 ps                  106 ps
+port-register spread from the mean        0.451 ns                0.450 ns
+workload power, slow / typical            37.3 / 44.9 mW          37.4 / 45.0 mW
+static IR drop, slow / typical            0.14% / 0.136%          0.14% / 0.136%
+idle standard-cell power, slow corner     13.89% of busy          13.88% of busy
+========================================= ======================= =======================
 
 The sequencer loop
 ------------------
@@ -110,3 +189,26 @@ clock tree hangs the root gates early, beside the sequencer, so their enables
 have nearly a full cycle. The workload's cycle-stamped result trace
 (``tests/cases/workload/trace.txt``) fixes this schedule, and the ECO revision
 keeps it cycle for cycle.
+
+In runs r09 and r10 the loop's ends have these worst setup slacks at the slow
+corner with OCV (``scripts/loop_slack.tcl``, extraction scaled as sign-off
+scales it; ``runs/r09_r10_checks.txt``):
+
+=========================================== ================ ================
+endpoints                                   r09              r10
+=========================================== ================ ================
+C0 and C1 enables and address (12 flops)    +0.318 ns        +0.314 ns
+C2 and C3 enables and address (12 flops)    +1.509 ns        +1.497 ns
+C4 enable and address (11 flops)            +0.936 ns        +0.931 ns
+first broadcast stage (33 flops)            +2.538 ns        +2.538 ns
+root gate enable, lanes                     +6.213 ns        +6.205 ns
+root gate enable, norm slices               +6.895 ns        +6.918 ns
+root gate enable, coefficient capture       +6.755 ns        +6.755 ns
+=========================================== ================ ================
+
+The root gates are clocked at 2.49 ns (lanes, norm) and 2.03 ns (coef),
+1.8 to 2.3 ns ahead of the flip-flops' mean of 4.32 ns (derated), which is
+why their enables have most of a cycle. The closest end is channel A's address
+beside C0 and C1, the macros farthest from the sequencer. The bench's
+``workload`` run compares every result with the cycle-stamped trace in both
+revisions (sign-off's bench check on r09 and r10).

@@ -31,11 +31,18 @@ r08  213a91b ECO on r07,    +0.129     0          +0.031     0          0       
              sign-off                                                                        NOR4s at their drivers, nets that
                                                                                              gained pins timed by placement:
                                                                                              ECO SIGNOFF PASS, 37 added, 6 moved
+r09  213a91b GDS and        +0.296     0          +0.027     0          0        680,247    base rebuilt, power at slow, third
+             sign-off                                                                        repair round: one net still 1.232 ns
+                                                                                             slew (listed), the rest passes
+r10  213a91b ECO on r09,    +0.138     0          +0.031     0          0        680,247    ECO on the rebuilt base: ECO
+             sign-off                                                                        SIGNOFF PASS, 38 added, 4 moved
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
 ``r03_channels.rst``, ``r04_clock_tree_and_repair.rst``,
 ``r05_leaf_delay.rst`` (runs 5 and 6), ``r07_repair_parasitics.rst``,
 ``r08_eco.rst`` (with worst paths in ``r08_eco_paths.txt`` and the routed
-ECO layout in ``route_r08_eco.png``). Row r08 gives the ECO revision's
+ECO layout in ``route_r08_eco.png``), ``r09_r10_slow_corner.rst`` (with
+``r09_r10_signoff.txt``, ``r09_r10_checks.txt`` and ``route_r09.png``), and
+``views_models.rst`` for the timing models. Row r08 gives the ECO revision's
 figures; its base is r07's.

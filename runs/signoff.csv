@@ -4,34 +4,34 @@ asd_top-base,bench_busy_start_ns,287846
 asd_top-base,bench_group_cycles,9792
 asd_top-base,bench_idle_end_ns,644269
 asd_top-base,bench_idle_start_ns,624269
-asd_top-base,cell_area_um2,794831
+asd_top-base,cell_area_um2,793484
 asd_top-base,core_area_um2,3.552e+06
 asd_top-base,die_area_um2,3.6998e+06
 asd_top-base,excepted_endpoints,372
 asd_top-base,exceptions,16
-asd_top-base,hold_slack_ns,0.028235
+asd_top-base,hold_slack_ns,0.027405
 asd_top-base,max_delays_ns,48.51
 asd_top-base,period_ns,8.51
-asd_top-base,power_mw,44.8934
-asd_top-base,setup_slack_ns,0.14208
+asd_top-base,power_mw,37.34
+asd_top-base,setup_slack_ns,0.295914
 asd_top-base,synth_cells,37487
 asd_top-base,timed_endpoints,23786
-asd_top-base,wire_length_um,2.53136e+06
+asd_top-base,wire_length_um,2.53395e+06
 asd_top-eco,bench_busy_end_ns,621166
 asd_top-eco,bench_busy_start_ns,287846
 asd_top-eco,bench_group_cycles,9792
 asd_top-eco,bench_idle_end_ns,644269
 asd_top-eco,bench_idle_start_ns,624269
-asd_top-eco,cell_area_um2,795301
+asd_top-eco,cell_area_um2,793956
 asd_top-eco,core_area_um2,3.552e+06
 asd_top-eco,die_area_um2,3.6998e+06
 asd_top-eco,excepted_endpoints,372
 asd_top-eco,exceptions,16
-asd_top-eco,hold_slack_ns,0.031256
+asd_top-eco,hold_slack_ns,0.030642
 asd_top-eco,max_delays_ns,48.51
 asd_top-eco,period_ns,8.51
-asd_top-eco,power_mw,44.8979
-asd_top-eco,setup_slack_ns,0.128688
+asd_top-eco,power_mw,37.3562
+asd_top-eco,setup_slack_ns,0.137581
 asd_top-eco,synth_cells,37226
 asd_top-eco,timed_endpoints,23791
-asd_top-eco,wire_length_um,2.53403e+06
+asd_top-eco,wire_length_um,2.53733e+06

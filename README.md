@@ -13,8 +13,9 @@ which a line's last pixels start a partial group at once (`eco/README.rst`).
 
 ![units of the routed base, run r09](runs/route_r09_small.png)
 
-Figures below come from runs r09 (base) and r10 (ECO), built and signed off
-at commit 8582d05 (full-size picture: `runs/route_r09.png`; record:
+Figures below come from runs r09 (base, flow of commit 0034c75, whole
+sign-off run at 318a215) and r10 (ECO, built at 318a215, signed off at
+8582d05) (full-size picture: `runs/route_r09.png`; record:
 `runs/r09_r10_slow_corner.rst`). The ECO revision is **signed off**
 (`signoff run signoff/asd_top.toml -D variant=eco` on run r10 ends SIGNOFF PASS, 31 checks passed). The base revision is **open** on one item: sign-off's
 electrical check finds one net 0.232 ns over the slew limit at the slow corner
@@ -95,6 +96,9 @@ Weaknesses, listed:
 - The repair's extraction now sets the kit's via resistances as sign-off does,
   but OpenRCX does not read them, so this changes nothing
   (`runs/r09_r10_slow_corner.rst`).
+- CI (`.ci/run`) was not run after this record's commits; the steps it runs
+  were run one by one (bench, coverage and mutants in sign-off, floorplan
+  check).
 - Run r09's database was built with the flow of commit 0034c75 and run r10's
   with that of 318a215 (the same flow inputs). The post-CTS hook's comment
   changed afterwards (8582d05), so the next `make final` reruns the base from

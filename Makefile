@@ -1,7 +1,9 @@
 # asd_top: adaptive subspace detector, IHP SG13G2
 #
 #   make ci        what CI runs on every landing
-#   make signoff   both revisions from a clean checkout to GDS and views, then sign-off and own checks
+#   make views-all both revisions from a clean checkout to GDS and views
+#   make signoff   the same, then the whole sign-off and the own checks of both revisions
+#   make release   sign-off's release bars on both revisions
 #   make views     hand-off views of a revision (VIEW=base or eco)
 
 VARIANT ?= base
@@ -13,6 +15,7 @@ include flow/flow.mk
 include eco/eco.mk
 
 .PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff
+.PHONY: views-base views-eco views-all signoff-base signoff-eco release release-base release-eco
 
 test: ci
 
@@ -67,7 +70,7 @@ checks: $(FINAL_ODB)
 # model and SPEF for each corner, netlist and SDC of each mode. VIEW_RUN names the run in the
 # header of every written file.
 VIEW ?= base
-VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r10,r09)
+VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r12,r11)
 VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
 VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/results/6_final.odb
 VIEW_CPUS ?= 12-14
@@ -98,10 +101,36 @@ checks-eco: $(ECO_ODB)
 	CHECK_ODB=$(ECO_ODB) openroad -exit -no_init scripts/clock_skew.tcl
 	scripts/idle_power.sh $(ECO_ODB)
 
-signoff: final eco
-	$(MAKE) views VIEW=base
-	$(MAKE) views VIEW=eco
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/asd_top-base
-	signoff run $(CONFIG) -D variant=eco -j 8 --out $(BUILD)/signoff/asd_top-eco
-	$(MAKE) checks
-	$(MAKE) checks-eco
+# Both revisions and their views. The base's views are written while the ECO is built on the base
+# (the flow holds cores 0 to 7), so make runs them side by side: the ECO needs the base's database
+# and nothing else here waits on the other revision.
+views-base: $(FINAL_ODB)
+	$(MAKE) --no-print-directory views VIEW=base VIEW_CPUS=8-10
+
+views-eco: $(ECO_ODB)
+	$(MAKE) --no-print-directory views VIEW=eco VIEW_CPUS=11-13
+
+views-all:
+	$(MAKE) --no-print-directory -j2 views-base views-eco
+
+# The whole sign-off of each revision and the own checks, side by side once the views are built.
+# Every one of them runs (-k), and make fails if any fails. signoff-base and signoff-eco judge the
+# views already built, which 'rebuilt' compares with the committed ones.
+signoff-base:
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/asd_top-base
+
+signoff-eco:
+	signoff run $(CONFIG) -D variant=eco -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/asd_top-eco
+
+signoff: views-all
+	$(MAKE) --no-print-directory -k -j4 signoff-base signoff-eco checks checks-eco
+
+# Release bars: a whole run each, in which nothing may be open
+release-base:
+	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/release-base
+
+release-eco:
+	signoff run $(CONFIG) -D variant=eco --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/release-eco
+
+release:
+	$(MAKE) --no-print-directory -k -j2 release-base release-eco

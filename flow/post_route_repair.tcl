@@ -126,8 +126,11 @@ puts "post-route repair: $macro_buffers buffers on macro outputs over 45 fF"
 # the extraction does not: in run 7's second round a nand2_2 still drove 470 um to one buffer
 # (1.15 ns, limit 1 ns), and the coefficient write data reached two SRAMs' A_DIN[24] at 0.74 ns
 # (limit 0.595 ns, 0.476 ns at the typical corner). A macro input over 0.45 ns gets a buffer
-# beside it for the loads of its net within 100 um; any other load over 0.85 ns gets one halfway
-# from the driver.
+# beside it for the loads of its net within 100 um. Any other load over 0.85 ns gets one for the
+# same loads: beside the driver where that is weaker than a buf_4, so that the driver sees only a
+# short wire, and halfway from the driver otherwise. Put halfway behind a weak driver, as before
+# run r11, the buffer left that driver half of the wire: in run r09 a nand2_2 still drove 458 um
+# (252 fF, 1.23 ns) after three rounds, each of which halved its wire.
 proc slew_buffer {pin location} {
   set net [get_nets -of_objects $pin]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x0 y0
@@ -168,6 +171,11 @@ foreach pin $cell_pins {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[llength $driver] != 1} continue
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+  if {[lsearch -exact {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+         [get_property [get_cells -of_objects $driver] ref_name]] < 0} {
+    slew_buffer $pin [list $dx $dy]
+    continue
+  }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   slew_buffer $pin [list [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]]
 }

@@ -9,11 +9,12 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
-# Eight threads, pinned to eight cores of the shared machine
+# Eight threads, pinned to eight cores of the shared machine. The flow's stages run one at a time
+# (-j1), also when make runs the revisions side by side.
 FLOW_CPUS ?= 0-7
 FLOW_THREADS = 8
 
-FLOW_ORFS = cd $(FLOW_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = cd $(FLOW_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk ASD_ROOT=$(FLOW_ROOT) FLOW_VARIANT=$(VARIANT) \
   WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
   LOG_DIR=$(FLOW_WORK)/logs OBJECTS_DIR=$(FLOW_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
@@ -143,7 +144,7 @@ ECO_WORK = $(FLOW_ROOT)/build/asd_top-eco
 ECO_RESULTS = $(ECO_WORK)/results
 ECO_STAMPS = $(ECO_WORK)/stamps
 ECO_SRC = $(FLOW_ROOT)/build/eco/src
-ECO_ORFS = cd $(ECO_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = cd $(ECO_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk ASD_ROOT=$(FLOW_ROOT) FLOW_VARIANT=eco \
   WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_WORK)/reports \
   LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
@@ -165,7 +166,7 @@ $(ECO_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
 	$(call flow_stamp,$@,$(ECO_INPUTS) $(FLOW_RESULTS)/6_final.odb)
 
 $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/eco.hash
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/eco/eco.mk eco-rtl
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_ROOT)/eco/eco.mk eco-rtl
 	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/reports $(ECO_WORK)/logs $(ECO_WORK)/objects
 	rm -f $(ECO_RESULTS)/1_*
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -15,7 +15,7 @@ include flow/flow.mk
 include eco/eco.mk
 
 .PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff
-.PHONY: views-base views-eco views-all signoff-base signoff-eco release release-base release-eco
+.PHONY: views-base views-eco views-all signoff-base signoff-eco checks-both release release-base release-eco
 
 test: ci
 
@@ -123,7 +123,12 @@ signoff-eco:
 	signoff run $(CONFIG) -D variant=eco -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/asd_top-eco
 
 signoff: views-all
-	$(MAKE) --no-print-directory -k -j4 signoff-base signoff-eco checks checks-eco
+	$(MAKE) --no-print-directory -k -j3 signoff-base signoff-eco checks-both
+
+# The own checks of both revisions, one after the other: they share work folders in build/checks.
+checks-both:
+	$(MAKE) --no-print-directory checks; base=$$?; $(MAKE) --no-print-directory checks-eco; eco=$$?; \
+	  test $$base -eq 0 -a $$eco -eq 0
 
 # Release bars: a whole run each, in which nothing may be open
 release-base:

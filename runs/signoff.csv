@@ -4,19 +4,19 @@ asd_top-base,bench_busy_start_ns,287846
 asd_top-base,bench_group_cycles,9792
 asd_top-base,bench_idle_end_ns,644269
 asd_top-base,bench_idle_start_ns,624269
-asd_top-base,cell_area_um2,793484
+asd_top-base,cell_area_um2,795620
 asd_top-base,core_area_um2,3.552e+06
 asd_top-base,die_area_um2,3.6998e+06
-asd_top-base,excepted_endpoints,372
+asd_top-base,excepted_endpoints,370
 asd_top-base,exceptions,16
-asd_top-base,hold_slack_ns,0.027405
+asd_top-base,hold_slack_ns,0.031083
 asd_top-base,max_delays_ns,48.51
 asd_top-base,period_ns,8.51
-asd_top-base,power_mw,37.34
-asd_top-base,setup_slack_ns,0.295914
+asd_top-base,power_mw,37.3303
+asd_top-base,setup_slack_ns,0.305879
 asd_top-base,synth_cells,37487
-asd_top-base,timed_endpoints,23786
-asd_top-base,wire_length_um,2.53395e+06
+asd_top-base,timed_endpoints,23785
+asd_top-base,wire_length_um,2.53351e+06
 asd_top-eco,bench_busy_end_ns,621166
 asd_top-eco,bench_busy_start_ns,287846
 asd_top-eco,bench_group_cycles,9792

@@ -22,16 +22,16 @@ asd_top-eco,bench_busy_start_ns,287846
 asd_top-eco,bench_group_cycles,9792
 asd_top-eco,bench_idle_end_ns,644269
 asd_top-eco,bench_idle_start_ns,624269
-asd_top-eco,cell_area_um2,793956
+asd_top-eco,cell_area_um2,796030
 asd_top-eco,core_area_um2,3.552e+06
 asd_top-eco,die_area_um2,3.6998e+06
-asd_top-eco,excepted_endpoints,372
+asd_top-eco,excepted_endpoints,370
 asd_top-eco,exceptions,16
-asd_top-eco,hold_slack_ns,0.030642
+asd_top-eco,hold_slack_ns,0.032172
 asd_top-eco,max_delays_ns,48.51
 asd_top-eco,period_ns,8.51
-asd_top-eco,power_mw,37.3562
-asd_top-eco,setup_slack_ns,0.137581
+asd_top-eco,power_mw,37.3324
+asd_top-eco,setup_slack_ns,0.025397
 asd_top-eco,synth_cells,37226
-asd_top-eco,timed_endpoints,23791
-asd_top-eco,wire_length_um,2.53733e+06
+asd_top-eco,timed_endpoints,23790
+asd_top-eco,wire_length_um,2.53578e+06

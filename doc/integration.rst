@@ -15,7 +15,7 @@ Views
 ``build/views/asd_top-<revision>/``. The abstract, the timing models and the
 constraints of both revisions are also kept in ``views/base/`` and
 ``views/eco/``. Each of these files begins with a comment that names its run
-(base r09, eco r10), and sign-off's ``rebuilt`` check holds them equal to the
+(base r11, eco r12, the runs of release 1.0), and sign-off's ``rebuilt`` check holds them equal to the
 ones just built. ``runs/views_manifest.rst`` lists every file of both view
 sets with its size and SHA-256, and ``scripts/view_manifest.sh`` writes it.
 
@@ -64,7 +64,9 @@ revision with other pin capacitances, and with it the block's own paths move
 ``scripts/model_check.tcl`` compares both models of a corner with flat timing
 of the block under the same top (``runs/views_models.rst``). In r09 and r10,
 at the slow, typical and fast corners, none of its 46 figures differs from
-flat timing by more than 0.1 ps. That holds for ``sg13g2_buf_4`` on the
+flat timing by more than 0.1 ps, and in r11 and r12 (release 1.0) all 46
+equal flat timing to the picosecond it prints at every corner
+(``runs/release_1.0_checks.txt``). That holds for ``sg13g2_buf_4`` on the
 inputs only. With ``sg13g2_buf_1`` instead, the longest clock to output came
 out 48 ps short, and with ``sg13g2_buf_16`` hold was up to 12 ps optimistic
 (r09, fast corner). A top with other drivers on these pins should therefore
@@ -75,7 +77,7 @@ Outline, pins and supplies
 
 The die is 2,347.20 x 1,576.26 um (3,699,797 um2) and the core 2,308.80 x
 1,538.46 um, the same in both revisions. Pins sit on the die edge
-(``scripts/integration_figures.tcl`` on runs r09 and r10):
+(``scripts/integration_figures.tcl`` on runs r11 and r12):
 
 ====== ======= ===== ===========================================================
 edge   layer   pins  ports
@@ -91,9 +93,9 @@ height of the die, alternating at a pitch of 75.6 um: 31 VSS straps from
 x = 31.7 um and 30 VDD straps from x = 69.5 um. Each strap is a pin. The
 chip's TopMetal2 grid must run horizontally across the block and drop
 TopVia2 onto every strap it crosses. The block uses nothing above TopMetal1.
-Sign-off fed the block over these pins and read a static drop of 0.14% at the
-slow corner and 0.136% (1.63 mV) at the typical corner in run r09, against a
-limit of 3% per rail.
+Sign-off fed the block over these pins and read a static drop of 0.139%
+(1.50 mV) at the slow corner and 0.135% (1.62 mV) at the typical corner in
+run r11 (0.140% and 0.136% in r12), against a limit of 3% per rail.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, so the
 top routes nothing across the block below TopMetal2 and reaches the pins
@@ -111,14 +113,14 @@ so the top times its side of each budget from the clock at the block's
 ns, without OCV (``scripts/clock_skew.tcl``):
 
 ======== ======= ======================= =======================
-corner   clock   r09 min / mean / max    r10 min / mean / max
+corner   clock   r11 min / mean / max    r12 min / mean / max
 ======== ======= ======================= =======================
-slow     clk     2.199 / 4.109 / 4.693   2.207 / 4.113 / 4.696
-slow     hclk    1.286 / 1.441 / 1.493   1.286 / 1.441 / 1.493
-typical  clk     1.369 / 2.569 / 2.965   1.374 / 2.571 / 2.966
-typical  hclk    0.825 / 0.923 / 0.957   0.826 / 0.923 / 0.957
-fast     clk     0.909 / 1.716 / 2.007   0.910 / 1.718 / 2.008
-fast     hclk    0.562 / 0.627 / 0.654   0.562 / 0.627 / 0.654
+slow     clk     2.130 / 4.059 / 4.639   2.130 / 4.059 / 4.639
+slow     hclk    1.233 / 1.393 / 1.448   1.234 / 1.394 / 1.449
+typical  clk     1.308 / 2.536 / 2.905   1.308 / 2.536 / 2.905
+typical  hclk    0.770 / 0.869 / 0.905   0.770 / 0.870 / 0.905
+fast     clk     0.853 / 1.693 / 1.958   0.853 / 1.693 / 1.958
+fast     hclk    0.511 / 0.578 / 0.606   0.511 / 0.578 / 0.606
 ======== ======= ======================= =======================
 
 The earliest clk registers are the crossing's synchronizers and the channel
@@ -142,7 +144,7 @@ each chain by location and writes its order, from ``scan_in`` to
 ``scan_out``, into ``build/asd_top-<revision>/reports/scan_chains.txt``.
 
 ======== ===== ========== ==========
-chain    clock r09 length r10 length
+chain    clock r11 length r12 length
 ======== ===== ========== ==========
 0        clk   726        726
 1        clk   727        728
@@ -161,17 +163,21 @@ Figures of each revision
 ------------------------
 
 ========================================= ======================= =======================
-figure                                    base, run r09           ECO, run r10
+figure                                    base, run r11           ECO, run r12
 ========================================= ======================= =======================
-verdict (``runs/r09_r10_signoff.txt``)    open on one slew item   SIGNOFF PASS
-setup slack, slow corner with OCV         +0.296 ns               +0.138 ns
-hold slack, slow and fast corners         +0.027 ns               +0.031 ns
-clock-pin slew at typical                 106 ps                  106 ps
-port-register spread from the mean        0.451 ns                0.450 ns
-workload power, slow / typical            37.3 / 44.9 mW          37.4 / 45.0 mW
-static IR drop, slow / typical            0.14% / 0.136%          0.14% / 0.136%
-idle standard-cell power, slow corner     13.89% of busy          13.88% of busy
+verdict of the release run                SIGNOFF PASS            SIGNOFF PASS
+setup slack, slow corner with OCV         +0.306 ns               +0.025 ns
+hold slack, slow and fast corners         +0.031 ns               +0.032 ns
+clock-pin slew at typical                 105 ps                  105 ps
+port-register spread from the mean        0.463 ns                0.470 ns
+workload power, slow / typical            37.33 / 44.92 mW        37.33 / 44.92 mW
+static IR drop, slow / typical            0.139% / 0.135%         0.140% / 0.136%
+idle standard-cell power, slow corner     13.83% of busy          13.83% of busy
 ========================================= ======================= =======================
+
+The sign-off figures are those of the release runs
+(``runs/release_1.0_signoff.txt``), the idle figures those of ``make
+checks-both`` in the same build (``runs/release_1.0_checks.txt``).
 
 The sequencer loop
 ------------------
@@ -190,25 +196,25 @@ have nearly a full cycle. The workload's cycle-stamped result trace
 (``tests/cases/workload/trace.txt``) fixes this schedule, and the ECO revision
 keeps it cycle for cycle.
 
-In runs r09 and r10 the loop's ends have these worst setup slacks at the slow
-corner with OCV (``scripts/loop_slack.tcl``, extraction scaled as sign-off
-scales it; ``runs/r09_r10_checks.txt``):
+In runs r11 and r12 (release 1.0) the loop's ends have these worst setup
+slacks at the slow corner with OCV (``scripts/loop_slack.tcl``, extraction
+scaled as sign-off scales it; ``runs/release_1.0_checks.txt``):
 
 =========================================== ================ ================
-endpoints                                   r09              r10
+endpoints                                   r11              r12
 =========================================== ================ ================
-C0 and C1 enables and address (12 flops)    +0.318 ns        +0.314 ns
-C2 and C3 enables and address (12 flops)    +1.509 ns        +1.497 ns
-C4 enable and address (11 flops)            +0.936 ns        +0.931 ns
-first broadcast stage (33 flops)            +2.538 ns        +2.538 ns
-root gate enable, lanes                     +6.213 ns        +6.205 ns
-root gate enable, norm slices               +6.895 ns        +6.918 ns
-root gate enable, coefficient capture       +6.755 ns        +6.755 ns
+C0 and C1 enables and address (12 flops)    +0.185 ns        +0.188 ns
+C2 and C3 enables and address (12 flops)    +1.588 ns        +1.578 ns
+C4 enable and address (11 flops)            +1.138 ns        +1.134 ns
+first broadcast stage (33 flops)            +2.287 ns        +2.259 ns
+root gate enable, lanes                     +6.215 ns        +6.213 ns
+root gate enable, norm slices               +6.912 ns        +6.909 ns
+root gate enable, coefficient capture       +6.795 ns        +6.795 ns
 =========================================== ================ ================
 
-The root gates are clocked at 2.49 ns (lanes, norm) and 2.03 ns (coef),
-1.8 to 2.3 ns ahead of the flip-flops' mean of 4.32 ns (derated), which is
-why their enables have most of a cycle. The closest end is channel A's address
+The root gates are clocked at 2.43 ns (lanes, norm) and 2.01 ns (coef),
+1.8 to 2.3 ns ahead of the flip-flops' mean of 4.26 ns (derated), which is
+why their enables have most of a cycle (r11 and r12 alike). The closest end is channel A's address
 beside C0 and C1, the macros farthest from the sequencer. The bench's
 ``workload`` run compares every result with the cycle-stamped trace in both
-revisions (sign-off's bench check on r09 and r10).
+revisions (sign-off's bench check on r11 and r12).

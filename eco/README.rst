@@ -222,14 +222,19 @@ layout is changed by script:
 
 The clock tree, macros, ports, pins and outline stay as in the base; the
 sign-off's ``frozen`` check compares them, with the new flip-flop listed as
-the one added sink. Figures of run r08 (record ``runs/r08_eco.rst``):
+the one added sink. Figures of run r08 (record ``runs/r08_eco.rst``) and of
+run r12, the ECO of release 1.0 (record ``runs/release_1.0.rst``):
 
-=========================== ======================================================
-figure                      run r08
-=========================== ======================================================
-cells added, moved          37 and 6 (limits 150 and 400)
-setup, hold                 +0.129 ns (slow), +0.031 ns
-frozen                      ports, clock tree, pins, pin order, outline unchanged
-DRC, LVS, antennas          0 violations, clean, none
-sign-off                    SIGNOFF PASS, both modes, three corners
-=========================== ======================================================
+=========================== ========================== ==========================
+figure                      run r08                    run r12
+=========================== ========================== ==========================
+cells added, moved          37 and 6                   34 and 4 (6 removed,
+                            (limits 150 and 400)       7 resized)
+setup, hold                 +0.129 ns (slow), +0.031   +0.025 ns (slow), +0.032
+frozen                      ports, clock tree, pins,   the same
+                            pin order, outline
+                            unchanged
+DRC, LVS, antennas          0 violations, clean, none  the same
+sign-off                    SIGNOFF PASS, both modes,  SIGNOFF PASS (release)
+                            three corners
+=========================== ========================== ==========================

@@ -36,6 +36,12 @@ r09  213a91b GDS and        +0.296     0          +0.027     0          0       
                                                                                              slew (listed), the rest passes
 r10  213a91b ECO on r09,    +0.138     0          +0.031     0          0        680,247    ECO on the rebuilt base: ECO
              sign-off                                                                        SIGNOFF PASS, 38 added, 4 moved
+r11  213a91b GDS and        +0.306     0          +0.031     0          0        680,247    release 1.0 base from an empty
+             release                                                                         folder; slew buffer beside a weak
+             sign-off                                                                        driver closes r09's slew miss
+r12  213a91b ECO on r11,    +0.025     0          +0.032     0          0        680,247    release 1.0 ECO: 34 added,
+             release                                                                         4 moved; setup kept 0.025 ns
+             sign-off                                                                        inside the change
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
@@ -43,6 +49,8 @@ Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
 ``r05_leaf_delay.rst`` (runs 5 and 6), ``r07_repair_parasitics.rst``,
 ``r08_eco.rst`` (with worst paths in ``r08_eco_paths.txt`` and the routed
 ECO layout in ``route_r08_eco.png``), ``r09_r10_slow_corner.rst`` (with
-``r09_r10_signoff.txt``, ``r09_r10_checks.txt`` and ``route_r09.png``), and
-``views_models.rst`` for the timing models. Row r08 gives the ECO revision's
-figures; its base is r07's.
+``r09_r10_signoff.txt``, ``r09_r10_checks.txt`` and ``route_r09.png``),
+``release_1.0.rst`` for runs r11 and r12 (with ``release_1.0_signoff.txt``,
+``release_1.0_checks.txt`` and ``route_r11.png``), ``views_models.rst`` for
+the timing models and ``views_manifest.rst`` for the view files of r11 and
+r12. Row r08 gives the ECO revision's figures; its base is r07's.

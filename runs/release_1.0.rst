@@ -140,7 +140,9 @@ Not run
 The release runs of step 5 left the kit's extra DRC rules out, as sign-off
 does in a release of over 10,000 cells (its note); the whole runs of steps 2
 and 4 ran them, and their DRC passed on both revisions. Sign-off checked no
-metal density in any run (its note: density was not checked). CI
-(``.ci/run``) was not run on these commits before they landed. The strict
+metal density in any run (its note: density was not checked). CI's
+script (``.ci/run``) was not run on these commits; ``make ci``, which it
+calls, passed on a fresh clone of 9e9f842 with an empty build folder and an
+empty HOME (8 of 8 steps, 844 s). The strict
 antenna deck that the sign-off manual gives for a top's GDS was not run;
 sign-off's antenna check passed.

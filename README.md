@@ -112,7 +112,9 @@ Weaknesses, listed:
 - Sign-off checked no metal density in any run (its own note), and the
   release runs left the kit's extra DRC rules out, as sign-off does for over
   10,000 cells; the whole runs before them ran those rules and passed.
-- CI (`.ci/run`) was not run on the release commits before they landed.
+- `.ci/run` itself was not run on the release commits; `make ci`, which it
+  calls, passed on a fresh clone of 9e9f842 with an empty build folder and an
+  empty HOME (8 of 8 steps, 844 s).
 
 Run records: `runs/release_1.0.rst` (this release), `runs/r09_r10_slow_corner.rst`,
 `runs/r08_eco.rst`, `runs/r07_repair_parasitics.rst` and earlier ones listed in

@@ -15,7 +15,7 @@ include flow/flow.mk
 include eco/eco.mk
 
 .PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff
-.PHONY: views-base views-eco views-all signoff-base signoff-eco checks-both release release-base release-eco
+.PHONY: views-base views-eco views-all signoff-base signoff-eco checks-both release release-base release-eco compare
 
 test: ci
 
@@ -70,7 +70,7 @@ checks: $(FINAL_ODB)
 # model and SPEF for each corner, netlist and SDC of each mode. VIEW_RUN names the run in the
 # header of every written file.
 VIEW ?= base
-VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r12,r11)
+VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r14,r13)
 VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
 VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/results/6_final.odb
 VIEW_CPUS ?= 12-14
@@ -139,3 +139,7 @@ release-eco:
 
 release:
 	$(MAKE) --no-print-directory -k -j2 release-base release-eco
+
+# Two builds of one commit, stage by stage: make compare OTHER=<the other build folder>
+compare:
+	scripts/compare_builds.sh $(BUILD) $(OTHER)

@@ -76,9 +76,12 @@ set_output_delay {*}$ahb_clock -min 0.0 [get_ports {scan_out[7]}]
 # Reset pins
 # rst_n and hresetn are asynchronous and reach only the reset synchronizers here. The bound keeps
 # the pin-to-synchronizer delay within one core period, and removal is judged after the synchronizer.
+# Both exceptions end at asynchronous register pins: routing puts antenna diodes on these long port
+# nets, and a diode's input would otherwise be one more endpoint in reach, in number set by the layout.
 set reset_inputs [get_ports {rst_n hresetn}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set reset_pins [all_registers -async_pins]
+set_max_delay 8.51 -ignore_clock_latency -from $reset_inputs -to $reset_pins
+set_false_path -hold -from $reset_inputs -to $reset_pins
 
 # Clock-domain crossings
 # clk and hclk are asynchronous. Every crossing ends in a synchronizer or in a FIFO word that is

@@ -113,10 +113,10 @@ Counted by hand, the netlist change is one OR term on the close signal of
 gates for its next state, the skip decision, the lane counter's enable and
 the ``computing`` and ``ready`` gating: about 12 cells added, well inside the
 ECO's limit of 150. No clock gate is added. The layout's script maps it to
-26 cells (the lane counter's next value is formed apart from its select, and
-each half's takes are combined at their drivers; see Layout), removes 6 that
-lose their loads, and the repairs add buffers: the sign-off counts 37 cells
-added and 6 moved in run r08.
+28 cells (the lane counter's next value is formed apart from its select, and
+``start_result`` is formed beside the unit's registers from its RTL
+definition; see Layout), removes 6 that lose their loads, and the repairs add
+buffers: the sign-off counts 37 cells added and 6 moved in run r08.
 
 The drop of a partly filled half on disable, its filler word and the DROPPED
 counter can no longer be reached, since the lane counter is 0 at every line
@@ -206,12 +206,19 @@ layout is changed by script:
    ``global_route -start_incremental``, adds the gates of the change beside
    the registers they serve and the ``skipping`` flip-flop beside
    ``computing``, on the same gated clock leaf, and stitches it into the scan
-   chain just ahead of ``computing``. Each half's NOR4 of ``result_take`` sits
-   at the centre of its four drivers, since the upper half's lanes lie about
-   900 um from the unit's control registers. The lane counter's next value is
-   formed from the count alone and selected by ``next_lane``, so the upper
-   half's take passes only three gates after crossing the die. Gates left
-   without loads are removed. Nets that gained pins lose their base
+   chain just ahead of ``computing``. ``start_result`` is formed as the RTL
+   defines it, ``!computing && !ready && result_valid[lane]``, by a NOR2, two
+   MUX4s, a MUX2 and an AND2 beside the unit's registers. Its only terms from
+   afar are the eight ``result_valid`` registers, whose nets cross the die
+   once, from a register at the start of the cycle; the lane counter's select
+   stays beside the counter. Runs r07 to r12 formed it instead as the OR of
+   the eight ``result_take`` outputs, which are driven beside their lanes:
+   the path ran from the lane counter to the upper half's lanes, about 900 um
+   away, and back to the counter's next state in one cycle, so its slack
+   depended on how the base's layout came out (+0.025 ns in run r12, -0.126 ns
+   in a rebuild of the same commit). The lane counter's next value is formed
+   from the count alone and selected by ``next_lane``. Gates left without
+   loads are removed. Nets that gained pins lose their base
    extraction, so the repair times them by placement.
 2. The same script then repairs slew, capacitance, setup (to a margin of
    0.1 ns) and hold, legalises only new and resized cells, strips the wiring

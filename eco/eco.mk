@@ -66,7 +66,7 @@ eco-bench: eco-rtl
 # Each changed unit is mapped alone at the slow corner, so that the rest of the design adds no noise.
 ECO_COUNT = $(ECO_ROOT)/build/eco/count
 ECO_UNITS = asd_input asd_compare
-ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_LIBERTY = $(firstword $(shell $(ECO_ROOT)/scripts/libs.sh slow))
 
 eco-count: eco-rtl
 	rm -rf $(ECO_COUNT)

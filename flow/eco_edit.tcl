@@ -101,25 +101,39 @@ foreach bit {0 1 2} {
   eco_cell sg13g2_and2_1 u_input/eco_lane_and_$bit $flop [list A $old_d B $tlast_n X $new_d]
 }
 
-# Compare unit: start_result is any result_take
+# Compare unit: start_result = idle && result_valid[lane], formed beside the unit's registers
+# This is the RTL's own definition (idle = !computing && !ready). Its terms are the unit's own
+# state and the eight result_valid registers, so every path through it starts at a register.
+# Runs 7 to 12 formed it as the OR of the eight result_take outputs instead; the upper half's
+# takes are driven beside lanes 4 to 7, about 900 um away, so the path ran from the lane counter
+# out to them and back to the counter's next state in one cycle, and its slack depended on the
+# base's layout: +0.025 ns in run 12, -0.126 ns in a rebuild of the same commit. Here only the
+# result_valid nets cross the die, once, from their registers at the start of the cycle, and the
+# lane counter's select stays beside the counter.
 set computing {u_compare/computing$_DFFE_PN0P_}
 set ready {u_compare/word_valid$_DFFE_PN0P_}
-set take_low [eco_new_net u_compare/eco_take_low]
-set take_high [eco_new_net u_compare/eco_take_high]
+set lane_q {}
+foreach bit {0 1 2} {
+  lappend lane_q [eco_pin_net "u_compare/lane\\\[$bit\\\]\$_DFFE_PN0P_" Q]
+}
+set result_valid [lmap k {0 1 2 3 4 5 6 7} { eco_net "result_valid\\\[$k\\\]" }]
+set idle [eco_new_net u_compare/eco_idle]
+set valid_low [eco_new_net u_compare/eco_valid_low]
+set valid_high [eco_new_net u_compare/eco_valid_high]
+set valid_lane [eco_new_net u_compare/eco_valid_lane]
 set start_result [eco_new_net u_compare/eco_start_result]
-# Each half's takes are driven beside its lanes' result registers, and the lanes of the upper half
-# lie about 900 um from the unit's control registers. Each NOR4 therefore sits at the centre of
-# its four drivers, so that one net crosses the die and not four: placed beside computing in
-# run 7, the four take nets of the upper half reached it at up to 5.35 ns of slew.
-set takes_low [lmap k {0 1 2 3} { eco_net "result_take\\\[$k\\\]" }]
-set takes_high [lmap k {4 5 6 7} { eco_net "result_take\\\[$k\\\]" }]
-eco_cell sg13g2_nor4_1 u_compare/eco_take_low_nor [eco_drivers_centre $takes_low] \
-  [list A [lindex $takes_low 0] B [lindex $takes_low 1] C [lindex $takes_low 2] \
-     D [lindex $takes_low 3] Y $take_low]
-eco_cell sg13g2_nor4_1 u_compare/eco_take_high_nor [eco_drivers_centre $takes_high] \
-  [list A [lindex $takes_high 0] B [lindex $takes_high 1] C [lindex $takes_high 2] \
-     D [lindex $takes_high 3] Y $take_high]
-eco_cell sg13g2_nand2_1 u_compare/eco_start_result_nand $computing [list A $take_low B $take_high Y $start_result]
+eco_cell sg13g2_nor2_1 u_compare/eco_idle_nor $computing \
+  [list A [eco_pin_net $computing Q] B [eco_pin_net $ready Q] Y $idle]
+eco_cell sg13g2_mux4_1 u_compare/eco_valid_low_mux {u_compare/lane\[0\]$_DFFE_PN0P_} \
+  [list A0 [lindex $result_valid 0] A1 [lindex $result_valid 1] A2 [lindex $result_valid 2] \
+     A3 [lindex $result_valid 3] S0 [lindex $lane_q 0] S1 [lindex $lane_q 1] X $valid_low]
+eco_cell sg13g2_mux4_1 u_compare/eco_valid_high_mux {u_compare/lane\[1\]$_DFFE_PN0P_} \
+  [list A0 [lindex $result_valid 4] A1 [lindex $result_valid 5] A2 [lindex $result_valid 6] \
+     A3 [lindex $result_valid 7] S0 [lindex $lane_q 0] S1 [lindex $lane_q 1] X $valid_high]
+eco_cell sg13g2_mux2_1 u_compare/eco_valid_lane_mux {u_compare/lane\[2\]$_DFFE_PN0P_} \
+  [list A0 $valid_low A1 $valid_high S [lindex $lane_q 2] X $valid_lane]
+eco_cell sg13g2_and2_1 u_compare/eco_start_result_and $computing \
+  [list A $idle B $valid_lane X $start_result]
 
 # Skipping flop on the unit's gated clock, reset and scan enable of its neighbour
 set skipping [eco_new_net u_compare/skipping]
@@ -128,10 +142,8 @@ set skip_n [eco_new_net u_compare/eco_skip_n]
 eco_cell sg13g2_nand2_1 u_compare/eco_skip_nand $computing [list A $start_result B $skipping Y $skip_n]
 
 # next_lane = (start_result && skipping) || (ready && !tail_valid && !current_extra)
-# The upper half's take arrives last, from about 900 um away, so it passes only the NAND2 of
-# start_result, the A21O of next_lane and the select of each lane counter bit's multiplexer. In
-# run 7 it passed seven gates, the counter's carry chain among them, and missed setup by 0.208 ns;
-# in run 8's first build, with the NOR4 at its drivers and the same seven gates, by 0.093 ns.
+# start_result passes only the A21O of next_lane and the select of each lane counter bit's
+# multiplexer; the counter's carry chain is formed from the count alone, off this path.
 set ready_q [eco_pin_net $ready Q]
 set tail_valid [eco_pin_net {u_output.tail_valid$_DFFE_PN0P_} Q]
 set current_extra [eco_pin_net {u_compare/current_extra$_SDFFE_PP0P_} Q]
@@ -144,10 +156,6 @@ eco_cell sg13g2_a21o_1 u_compare/eco_next_lane_a21o $computing \
   [list A1 $start_result A2 $skipping B1 $hand_over X $next_lane]
 
 # Lane counter: the next count is formed from the count alone, and next_lane selects it
-set lane_q {}
-foreach bit {0 1 2} {
-  lappend lane_q [eco_pin_net "u_compare/lane\\\[$bit\\\]\$_DFFE_PN0P_" Q]
-}
 set lane_low_both [eco_new_net u_compare/eco_lane_low_both]
 set lane_inc {}
 foreach bit {0 1 2} { lappend lane_inc [eco_new_net u_compare/eco_lane_inc_$bit] }

@@ -11,7 +11,16 @@ set far_limit [expr {200 * $dbu}]
 set tile [expr {150 * $dbu}]
 set branch 0
 set clock_pins [get_pins -hierarchical -quiet {*/CLK */A_CLK */B_CLK}]
-foreach net [lsort -unique [get_nets -quiet -of_objects $clock_pins]] {
+
+# Nets in name order
+# A net's handle is its address, so sorting handles gave a new order, new buffer names and a new
+# layout from one run to the next. Unconnected clock pins give NULL.
+set clock_nets [dict create]
+foreach net [get_nets -quiet -of_objects $clock_pins] {
+  if {$net ne "NULL"} { dict set clock_nets [get_full_name $net] $net }
+}
+foreach net_name [lsort [dict keys $clock_nets]] {
+  set net [dict get $clock_nets $net_name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} continue
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
@@ -19,11 +28,11 @@ foreach net [lsort -unique [get_nets -quiet -of_objects $clock_pins]] {
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-      dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $y $pin]
+      dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $y $pin [get_full_name $pin]]
     }
   }
   foreach key [lsort [dict keys $tiles]] {
-    set far_loads [lsort -integer -index 0 [dict get $tiles $key]]
+    set far_loads [lsort -integer -index 0 [lsort -index 3 [dict get $tiles $key]]]
     for {set first 0} {$first < [llength $far_loads]} {incr first 8} {
       set group [lrange $far_loads $first [expr {$first + 7}]]
       set sum_x 0

@@ -21,14 +21,10 @@ proc write_with_header {from to comment} {
 }
 
 # Libraries of the corner
-# The standard cells come from the flow's platform, as in the flow and in sign-off. The kit's own
-# copy is a later revision with other pin capacitances.
-set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
-}
+# The flow's configuration names them: the platform's standard cells, as in the flow and in
+# sign-off (the kit's own copy is a later revision with other pin capacitances), and the SRAM views.
+source $::env(ASD_ROOT)/scripts/libs.tcl
+asd_read_libs $::env(ASD_ROOT) $corner
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
 

@@ -22,15 +22,10 @@ if {![info exists ::env(CHECK_CORNER)]} {
   exit $failed
 }
 
-# Libraries of one corner
+# Libraries of one corner: those that the flow and sign-off read, from the flow's configuration
 set corner $::env(CHECK_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $suffix 0].lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[lindex $suffix 1].lib
-}
+source $root/scripts/libs.tcl
+asd_read_libs $root $corner
 
 # Design, propagated clocks and parasitics
 read_db $::env(CHECK_ODB)

@@ -23,7 +23,9 @@ TCL
 openroad -exit -no_init "$work/netlist.tcl" > "$work/netlist.log" 2>&1 || fail "no netlist from $database"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 srams=$kit/sg13g2_sram/verilog
-yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
+# The cell models come from the standard-cell Liberty file that the flow and sign-off read
+cells_lib=$("$root/scripts/libs.sh" typ | head -1) || fail "no Liberty files from the flow's configuration"
+yosys -q -p "read_liberty -ignore_miss_func $cells_lib; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || fail "yosys could not write the cell models"
 
 # Workload on the netlist in Verilator, with SAIF output

@@ -4,11 +4,9 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corner slow
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
+# The Liberty files that the flow and sign-off read, from the flow's configuration
+source $root/scripts/libs.tcl
+asd_read_libs $root $corner
 read_db $::env(CHECK_ODB)
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]

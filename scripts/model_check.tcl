@@ -32,12 +32,15 @@ if {[info exists ::env(CHECK_SIDE)]} {
   set corner $::env(CHECK_CORNER)
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].lib
+  # The Liberty files come from the flow's configuration: the standard cells first, then the SRAMs.
+  source $root/scripts/libs.tcl
+  set libs [asd_libs $root $corner]
+  read_liberty [lindex $libs 0]
   if {$::env(CHECK_SIDE) eq "flat"} {
     foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
       read_lef $kit/sg13g2_sram/lef/$macro.lef
-      read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner].lib
     }
+    foreach lib [lrange $libs 1 end] { read_liberty $lib }
     read_verilog $::env(CHECK_NETLIST)
     link_design asd_top
     read_spef $::env(CHECK_SPEF)

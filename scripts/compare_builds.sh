@@ -35,8 +35,40 @@ xargs -P "$jobs" -L 1 sh -c 'if [ -s "$0" ]; then
       > $1.log 2>&1 || echo failed > $1.failed
   else echo missing > $1.failed; fi' < "$work/list.txt"
 
+# Canonical copies of files that carry the time they were written: the GDS's library and
+# structure dates are zeroed, and the SPEF's *DATE line is dropped.
+canonical() {  # file, copy
+  case "$1" in
+    *.gds) python3 - "$1" "$2" <<'PYTHON' ;;
+import sys
+data = bytearray(open(sys.argv[1], "rb").read())
+at = 0
+while at + 4 <= len(data):
+    length = int.from_bytes(data[at:at + 2], "big")
+    if length < 4:
+        sys.exit(f"GDS record of length {length} at byte {at}")
+    if data[at + 2:at + 4] in (b"\x01\x02", b"\x05\x02"):  # BGNLIB, BGNSTR: two dates
+        data[at + 4:at + length] = bytes(length - 4)
+    at += length
+if at != len(data):
+    sys.exit("GDS ends inside a record")
+open(sys.argv[2], "wb").write(data)
+PYTHON
+    *.spef) grep -v '^\*DATE' "$1" > "$2" ;;
+    *) cp "$1" "$2" ;;
+  esac
+}
+
 failed=0
 same() {  # label, file A, file B
+  case "$2" in
+    *.gds|*.spef)
+      if [ -s "$2" ] && [ -s "$3" ]; then
+        canonical "$2" "$work/canonical.a" && canonical "$3" "$work/canonical.b" \
+          || { printf '%-44s UNREAD  %s\n' "$1" "$2 $3"; failed=1; return; }
+        set -- "$1 (dates out)" "$work/canonical.a" "$work/canonical.b"
+      fi ;;
+  esac
   if [ ! -s "$2" ] || [ ! -s "$3" ]; then
     printf '%-44s MISSING %s\n' "$1" "$([ -s "$2" ] || echo "$2") $([ -s "$3" ] || echo "$3")"; failed=1
   elif cmp -s "$2" "$3"; then

@@ -24,7 +24,9 @@ openroad -exit -no_init "$work/netlist.tcl" > "$work/netlist.log" 2>&1 || fail "
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 srams=$kit/sg13g2_sram/verilog
 # The cell models come from the standard-cell Liberty file that the flow and sign-off read
-cells_lib=$("$root/scripts/libs.sh" typ | head -1) || fail "no Liberty files from the flow's configuration"
+# (the whole list is read first: cut short by head, libs.sh could end on a closed pipe)
+typ_libs=$("$root/scripts/libs.sh" typ) || fail "no Liberty files from the flow's configuration"
+cells_lib=${typ_libs%%$'\n'*}
 yosys -q -p "read_liberty -ignore_miss_func $cells_lib; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || fail "yosys could not write the cell models"
 

@@ -64,9 +64,10 @@ revision with other pin capacitances, and with it the block's own paths move
 ``scripts/model_check.tcl`` compares both models of a corner with flat timing
 of the block under the same top (``runs/views_models.rst``). In r09 and r10,
 at the slow, typical and fast corners, none of its 46 figures differs from
-flat timing by more than 0.1 ps, and in r11 and r12 (release 1.0) all 46
+flat timing by more than 0.1 ps, in r11 and r12 (release 1.0) all 46
 equal flat timing to the picosecond it prints at every corner
-(``runs/release_1.0_checks.txt``). That holds for ``sg13g2_buf_4`` on the
+(``runs/release_1.0_checks.txt``), and in r13 and r14 (release 1.0.1) none is
+optimistic by more than 5 ps at any corner (``runs/release_1.0.1_checks.txt``). That holds for ``sg13g2_buf_4`` on the
 inputs only. With ``sg13g2_buf_1`` instead, the longest clock to output came
 out 48 ps short, and with ``sg13g2_buf_16`` hold was up to 12 ps optimistic
 (r09, fast corner). A top with other drivers on these pins should therefore
@@ -77,7 +78,8 @@ Outline, pins and supplies
 
 The die is 2,347.20 x 1,576.26 um (3,699,797 um2) and the core 2,308.80 x
 1,538.46 um, the same in both revisions. Pins sit on the die edge
-(``scripts/integration_figures.tcl`` on runs r11 and r12):
+(``scripts/integration_figures.tcl`` on runs r11 and r12, and the same on r13
+and r14):
 
 ====== ======= ===== ===========================================================
 edge   layer   pins  ports
@@ -93,9 +95,11 @@ height of the die, alternating at a pitch of 75.6 um: 31 VSS straps from
 x = 31.7 um and 30 VDD straps from x = 69.5 um. Each strap is a pin. The
 chip's TopMetal2 grid must run horizontally across the block and drop
 TopVia2 onto every strap it crosses. The block uses nothing above TopMetal1.
-Sign-off fed the block over these pins and read a static drop of 0.139%
-(1.50 mV) at the slow corner and 0.135% (1.62 mV) at the typical corner in
-run r11 (0.140% and 0.136% in r12), against a limit of 3% per rail.
+Sign-off fed the block over these pins and read a static drop of 0.146%
+(1.58 mV) at the slow corner in runs r13 and r14 (release 1.0.1), and of
+0.139% (1.50 mV) at slow and 0.135% (1.62 mV) at typical in run r11,
+against a limit of 3% per rail. The typical corner was not run for r13 and
+r14.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, so the
 top routes nothing across the block below TopMetal2 and reaches the pins
@@ -110,17 +114,17 @@ delays (3.4 ns on pixels, 4.2 ns on results, 7.2 ns each way on AHB) are the
 specification's. The timing models carry the insertion delay in their arcs,
 so the top times its side of each budget from the clock at the block's
 ``clk`` and ``hclk`` pins. Insertion delay at the flip-flops' clock pins, in
-ns, without OCV (``scripts/clock_skew.tcl``):
+ns, without OCV (``scripts/clock_skew.tcl``, runs r13 and r14):
 
 ======== ======= ======================= =======================
-corner   clock   r11 min / mean / max    r12 min / mean / max
+corner   clock   r13 min / mean / max    r14 min / mean / max
 ======== ======= ======================= =======================
-slow     clk     2.130 / 4.059 / 4.639   2.130 / 4.059 / 4.639
-slow     hclk    1.233 / 1.393 / 1.448   1.234 / 1.394 / 1.449
-typical  clk     1.308 / 2.536 / 2.905   1.308 / 2.536 / 2.905
-typical  hclk    0.770 / 0.869 / 0.905   0.770 / 0.870 / 0.905
-fast     clk     0.853 / 1.693 / 1.958   0.853 / 1.693 / 1.958
-fast     hclk    0.511 / 0.578 / 0.606   0.511 / 0.578 / 0.606
+slow     clk     2.131 / 4.036 / 4.581   2.131 / 4.041 / 4.596
+slow     hclk    1.201 / 1.360 / 1.420   1.201 / 1.361 / 1.420
+typical  clk     1.308 / 2.516 / 2.884   1.308 / 2.519 / 2.885
+typical  hclk    0.753 / 0.852 / 0.891   0.753 / 0.853 / 0.892
+fast     clk     0.855 / 1.677 / 1.948   0.855 / 1.679 / 1.948
+fast     hclk    0.504 / 0.570 / 0.600   0.504 / 0.570 / 0.601
 ======== ======= ======================= =======================
 
 The earliest clk registers are the crossing's synchronizers and the channel
@@ -196,25 +200,33 @@ have nearly a full cycle. The workload's cycle-stamped result trace
 (``tests/cases/workload/trace.txt``) fixes this schedule, and the ECO revision
 keeps it cycle for cycle.
 
-In runs r11 and r12 (release 1.0) the loop's ends have these worst setup
+In runs r13 and r14 (release 1.0.1) the loop's ends have these worst setup
 slacks at the slow corner with OCV (``scripts/loop_slack.tcl``, extraction
-scaled as sign-off scales it; ``runs/release_1.0_checks.txt``):
+scaled as sign-off scales it, with the Liberty files that the flow and
+sign-off read; ``runs/release_1.0.1_checks.txt``):
 
 =========================================== ================ ================
-endpoints                                   r11              r12
+endpoints                                   r13              r14
 =========================================== ================ ================
-C0 and C1 enables and address (12 flops)    +0.185 ns        +0.188 ns
-C2 and C3 enables and address (12 flops)    +1.588 ns        +1.578 ns
-C4 enable and address (11 flops)            +1.138 ns        +1.134 ns
-first broadcast stage (33 flops)            +2.287 ns        +2.259 ns
-root gate enable, lanes                     +6.215 ns        +6.213 ns
-root gate enable, norm slices               +6.912 ns        +6.909 ns
-root gate enable, coefficient capture       +6.795 ns        +6.795 ns
+C0 and C1 enables and address (12 flops)    +0.376 ns        +0.360 ns
+C2 and C3 enables and address (12 flops)    +1.793 ns        +1.681 ns
+C4 enable and address (11 flops)            +1.321 ns        +1.196 ns
+first broadcast stage (33 flops)            +2.420 ns        +2.427 ns
+root gate enable, lanes                     +6.217 ns        +6.216 ns
+root gate enable, norm slices               +6.834 ns        +6.864 ns
+root gate enable, coefficient capture       +6.773 ns        +6.773 ns
 =========================================== ================ ================
 
-The root gates are clocked at 2.43 ns (lanes, norm) and 2.01 ns (coef),
-1.8 to 2.3 ns ahead of the flip-flops' mean of 4.26 ns (derated), which is
-why their enables have most of a cycle (r11 and r12 alike). The closest end is channel A's address
+Sign-off's own analysis of the same databases gives +0.376 ns (r13) and
++0.360 ns (r14) at the closest end, ``u_coef_mem/channel_a_address[8]``, the
+script's figures to the picosecond (record runs of release 1.0.1). Release 1.0's table
+(+0.185 ns there in r11, against sign-off's +0.307 ns) came from the kit's
+later standard-cell revision, which the script read then; on r11's database
+with the flow's files the script gives +0.307 ns.
+
+The root gates are clocked at 2.41 ns (lanes, norm) and 2.03 ns (coef),
+1.8 to 2.2 ns ahead of the flip-flops' mean of 4.24 ns (derated), which is
+why their enables have most of a cycle (r13 and r14 alike). The closest end is channel A's address
 beside C0 and C1, the macros farthest from the sequencer. The bench's
 ``workload`` run compares every result with the cycle-stamped trace in both
 revisions (sign-off's bench check on r11 and r12).

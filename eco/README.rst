@@ -229,19 +229,22 @@ layout is changed by script:
 
 The clock tree, macros, ports, pins and outline stay as in the base; the
 sign-off's ``frozen`` check compares them, with the new flip-flop listed as
-the one added sink. Figures of run r08 (record ``runs/r08_eco.rst``) and of
-run r12, the ECO of release 1.0 (record ``runs/release_1.0.rst``):
+the one added sink. Figures of run r12, the ECO of release 1.0 (record
+``runs/release_1.0.rst``), and of run r14, the ECO of release 1.0.1 (record
+``runs/release_1.0.1.rst``):
 
 =========================== ========================== ==========================
-figure                      run r08                    run r12
+figure                      run r12                    run r14
 =========================== ========================== ==========================
-cells added, moved          37 and 6                   34 and 4 (6 removed,
-                            (limits 150 and 400)       7 resized)
-setup, hold                 +0.129 ns (slow), +0.031   +0.025 ns (slow), +0.032
+cells added, moved          34 and 4 (6 removed,       37 and 1 (6 removed,
+                            7 resized; limits 150      1 resized)
+                            and 400)
+setup, hold                 +0.025 ns (slow), +0.032   +0.302 ns (slow), +0.028
+worst setup through the     +0.025 ns, lane counter    +2.516 ns at ``computing``;
+change                      through the upper takes    lane counter +5.069 ns
 frozen                      ports, clock tree, pins,   the same
                             pin order, outline
                             unchanged
 DRC, LVS, antennas          0 violations, clean, none  the same
-sign-off                    SIGNOFF PASS, both modes,  SIGNOFF PASS (release)
-                            three corners
+sign-off                    SIGNOFF PASS (release)     SIGNOFF PASS (record run)
 =========================== ========================== ==========================

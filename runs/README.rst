@@ -42,6 +42,13 @@ r11  213a91b GDS and        +0.306     0          +0.031     0          0       
 r12  213a91b ECO on r11,    +0.025     0          +0.032     0          0        680,247    release 1.0 ECO: 34 added,
              release                                                                         4 moved; setup kept 0.025 ns
              sign-off                                                                        inside the change
+r13  213a91b GDS and        +0.302     0          +0.024     0          0        680,247    release 1.0.1 base: flow repeats
+             sign-off                                                                        exactly (two builds identical stage
+             (record)                                                                        by stage), reset exceptions end at
+                                                                                             register pins: 360 excepted
+r14  213a91b ECO on r13,    +0.302     0          +0.028     0          0        680,247    release 1.0.1 ECO: start_result
+             sign-off                                                                        formed beside the unit, +2.516 ns
+             (record)                                                                        through the change; 37 added, 1 moved
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
@@ -51,6 +58,9 @@ Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
 ECO layout in ``route_r08_eco.png``), ``r09_r10_slow_corner.rst`` (with
 ``r09_r10_signoff.txt``, ``r09_r10_checks.txt`` and ``route_r09.png``),
 ``release_1.0.rst`` for runs r11 and r12 (with ``release_1.0_signoff.txt``,
-``release_1.0_checks.txt`` and ``route_r11.png``), ``views_models.rst`` for
+``release_1.0_checks.txt`` and ``route_r11.png``), ``release_1.0.1.rst`` for
+runs r13 and r14 (with ``release_1.0.1_signoff.txt``,
+``release_1.0.1_checks.txt``, ``compare_r13a_r13b.txt``,
+``compare_r09_r11.txt`` and ``route_r13.png``), ``views_models.rst`` for
 the timing models and ``views_manifest.rst`` for the view files of r11 and
 r12. Row r08 gives the ECO revision's figures; its base is r07's.

@@ -13,7 +13,11 @@ read_db $::env(CHECK_ODB)
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)]} {
+  # Sign-off writes its SPEF with '|' as the divider, and reads it so
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)] 1]
+  sta::set_path_divider $divider
   read_spef $::env(CHECK_SPEF)
+  sta::set_path_divider /
   with_output_to_variable annotation { report_parasitic_annotation }
   if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
     puts "eco_paths FAIL: no parasitic annotation report"

@@ -92,9 +92,10 @@ for rev in base eco; do
   done
   [ $rev = base ] && same "base route.guide" "$a/asd_top-base/results/route.guide" "$b/asd_top-base/results/route.guide"
   same "$rev GDS" "$a/asd_top-$rev/results/6_final.gds" "$b/asd_top-$rev/results/6_final.gds"
-  # Hand-off views: every file that the views step writes, logs aside
-  list=$( (cd "$a/views/asd_top-$rev" 2>/dev/null && find . -type f ! -name '*.log' ; \
-           cd "$b/views/asd_top-$rev" 2>/dev/null && find . -type f ! -name '*.log') | sort -u)
+  # Hand-off views: every file that the views step writes, logs aside (the model check writes
+  # its reports into subfolders there later, which are left out)
+  list=$( (cd "$a/views/asd_top-$rev" 2>/dev/null && find . -maxdepth 1 -type f ! -name '*.log' ; \
+           cd "$b/views/asd_top-$rev" 2>/dev/null && find . -maxdepth 1 -type f ! -name '*.log') | sort -u)
   [ -n "$list" ] || { echo "$rev views: none in either build"; failed=1; }
   for file in $list; do
     same "$rev view ${file#./}" "$a/views/asd_top-$rev/$file" "$b/views/asd_top-$rev/$file"

@@ -226,17 +226,40 @@ Findings of this release
    reads the whole list (7a377f4); the base's run at 7a377f4 passed, and
    the ECO's, which had not met the race, passed before it.
 
+Build C: ``make signoff`` and ``make release``
+---------------------------------------------
+
+A third fresh clone (build C), of dbf4e57, with ``build`` linked to an empty
+folder, ran ``make views-all FLOW_CPUS=0-7`` (17:14 - 19:03, 109 min, beside
+the record runs). Its checkout was then fast-forwarded to 2b595a8, the
+commit that holds this record and the recorded figures; the commits between
+change no flow input, and no stage of the flow reran. In C, at 2b595a8:
+
+======================= ============= ======== ============================ ============================
+command                 start, end    wall     base                         ECO
+======================= ============= ======== ============================ ============================
+``make signoff``        19:05 - 20:41 95 min   SIGNOFF PASS (31 passed),    SIGNOFF PASS (32 passed),
+                                               ``rebuilt`` 9 of 9,          ``rebuilt`` 9 of 9,
+                                               ``record`` 20 of 20          ``record`` 20 of 20
+``make release``        20:43 - 21:09 26 min   SIGNOFF PASS (31 passed)     SIGNOFF PASS (32 passed)
+======================= ============= ======== ============================ ============================
+
+``make signoff`` rebuilt both revisions' views (the views step always
+runs), ran both whole sign-offs side by side and the own checks of both
+revisions, which all passed (idle power 13.97% at slow in both). Nothing was
+committed in C between the two commands. Build C's stages and views equal
+build A's (``runs/compare_r13a_r13c.txt``: 76 items identical, ``run.txt``
+naming each checkout's commit the only difference).
+
+The release's scope asked for a fresh clone of the release commit. Build C
+was cloned one commit earlier and fast-forwarded after its flow, so that
+the sign-off could run within this working day; its flow inputs are those
+of the release commit.
+
 Not run, open
 -------------
 
-- **The second fresh clone's ``make signoff`` and ``make release``** (item 5
-  of this release's scope): not run at this record's commit. It needs a
-  fresh clone of the commit that holds this record, about 1.7 hours of flow
-  and views and 1.5 hours of sign-off. Until it passes, release 1.0.1 is
-  shown to rebuild stage by stage (A against B) and to pass ``rebuilt`` in a
-  second build against views committed from the first, but not yet in a
-  ``make signoff`` and ``make release`` of a fresh clone.
-- The release runs (``--release``) of r13 and r14 were not run; the record
-  runs ran every check but ``record``, which wrote.
+- The typical corner's power and IR drop of r13 and r14 (sign-off's
+  ``-D power_corner=typ_1p20V_25C``).
 - Sign-off checked no metal density (its own note), and its DRC left the
   kit's extra rules out for over 10,000 cells, as in release 1.0.

@@ -54,11 +54,14 @@ passed; `record` wrote the figures now in `runs/signoff.csv`). The ECO's run
 was in build B, whose views passed `rebuilt` against those committed from
 build A. `signoff/pending` is empty.
 
-Not yet done: `make signoff` and `make release` on a further fresh clone of
-this release's commit, against the committed views and record; nor the
-release runs (`--release`) of r13 and r14. Until then this release is shown
-to rebuild stage by stage and to pass every sign-off check, but not by the
-release bars.
+On a third fresh clone (build C), `make signoff` and then `make release`
+ended **SIGNOFF PASS** on both revisions against the committed views and
+record (`make signoff`: 31 and 32 checks passed, `rebuilt` 9 of 9 and
+`record` 20 of 20 in each; `make release`: 31 and 32 passed), with nothing
+committed in between. Build C was cloned at dbf4e57 and fast-forwarded to
+2b595a8, this record's commit, after its flow: no flow input differs between
+them and no stage reran. Its stages and views equal build A's
+(`runs/compare_r13a_r13c.txt`).
 
 ## Release 1.0
 
@@ -111,7 +114,7 @@ checks-both`, excerpts in `runs/release_1.0.1_checks.txt`).
 ## Status
 
 Closed in runs r13 and r14: every sign-off check of both revisions in the
-record runs (SIGNOFF PASS); the locked limits, die-area goal included
+record runs and in build C's `make signoff` and `make release` (SIGNOFF PASS); the locked limits, die-area goal included
 (sign-off's `lock`); coverage and mutants as `tb/README.rst` gives them; the
 project's own scripts on both revisions (four-state reset, scan shift,
 gating, floorplan figures, clock insertion at three corners, idle power at
@@ -123,8 +126,8 @@ corners (`scripts/model_check.tcl`). Two clean builds of one commit are
 identical stage by stage (`scripts/compare_builds.sh`). The own timing and
 power scripts read the Liberty files that the flow and sign-off read.
 
-Open: nothing in `signoff/pending`. Not yet run: `make signoff` and `make
-release` on a fresh clone of this release's commit (see Release 1.0.1).
+Open: nothing in `signoff/pending`. Build C was a fresh clone one commit
+before the release record, fast-forwarded after its flow (see Release 1.0.1).
 
 Weaknesses, listed:
 

@@ -16,6 +16,7 @@ include eco/eco.mk
 
 .PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff
 .PHONY: views-base views-eco views-all signoff-base signoff-eco checks-both release release-base release-eco compare
+.PHONY: clock-figures
 
 test: ci
 
@@ -70,7 +71,7 @@ checks: $(FINAL_ODB)
 # model and SPEF for each corner, netlist and SDC of each mode. VIEW_RUN names the run in the
 # header of every written file.
 VIEW ?= base
-VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r14,r13)
+VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r16,r15)
 VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
 VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/results/6_final.odb
 VIEW_CPUS ?= 12-14
@@ -143,3 +144,11 @@ release:
 # Two builds of one commit, stage by stage: make compare OTHER=<the other build folder>
 compare:
 	scripts/compare_builds.sh $(BUILD) $(OTHER)
+
+# Clock tree by level and a picture of its nets: make clock-figures [CLOCK_ODB=<database>]
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+
+clock-figures: $(CLOCK_ODB)
+	CHECK_ODB=$(CLOCK_ODB) openroad -exit -no_init scripts/clock_tree_levels.tcl | grep '^clock_tree_levels'
+	IMAGE_ODB=$(CLOCK_ODB) IMAGE_FILE=$(basename $(CLOCK_ODB))_clock.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/clock_image.tcl > $(basename $(CLOCK_ODB))_clock.log 2>&1

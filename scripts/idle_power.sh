@@ -2,7 +2,7 @@
 # Idle against busy standard-cell power: scripts/idle_power.sh <placed or routed database.odb>
 set -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/checks/idle_power
+work=${IDLE_POWER_WORK:-$root/build/checks/idle_power}
 database=$(realpath "$1") || { echo "idle_power FAIL: no database given"; exit 1; }
 mkdir -p "$work"
 fail() { echo "idle_power FAIL: $*"; exit 1; }

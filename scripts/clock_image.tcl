@@ -48,5 +48,5 @@ gui::show {
   }
 
   set width [ord::dbu_to_microns [[$block getBBox] getDX]]
-  save_image -resolution [expr {$width / 1400.0}] $::env(IMAGE_FILE)
+  save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_FILE)
 } false

@@ -1,0 +1,87 @@
+Run r15, clock tree trials
+==========================
+
+Release 1.1 rebuilds the clock tree for power. Every trial tree was built on
+r13's placed database (``3_place.odb`` of the release 1.0.1 build) with the
+stock clock step and ``flow/post_cts.tcl``, and judged on its clock-tree
+database with placement parasitics: ``scripts/idle_power.sh`` for power,
+``scripts/clock_skew.tcl`` for insertion and ``scripts/clock_tree_levels.tcl``
+for counts and wire. r13's own clock-tree database was measured the same way.
+Nothing was routed until the last trial had won; run r15 is the full build
+of that tree.
+
+What the r13 tree spent
+-----------------------
+
+On r13's clock-tree database the clock network took 8.23 mW of the 22.96 mW
+busy standard-cell power at the slow corner, and 2.35 of the 3.08 mW idle
+power (``clock_tree_r13_cts.txt``). Reading the tree level by level showed
+four causes.
+
+- 419 of its 2,142 "buffers" were the tree builder's dummy loads,
+  inverters with no output that only add capacitance to balance leaves.
+- Every level, the leaves included, was a ``buf_8``, whose input is 8.0 fF
+  against 3.5 fF for a ``buf_4``. The builder's leaves held 4.8 clock pins on
+  average, so a leaf's load was small for a ``buf_8``.
+- The builder put a repeater every 100 um of trunk.
+- The leaf-delay pass put 125 delay cells ahead of clock gates and
+  free-running registers, 0.54 mW that ran while the block idled.
+
+Trials
+------
+
+Clock power is the clock group's busy figure, idle the ratio of idle to busy
+standard-cell power, both at the slow corner. Setup is the worst slack after
+the clock step's repair (placement parasitics), hold the buffers that repair
+added.
+
+===== ======================================================= ====== ====== ========== ========= ======= ======
+trial change                                                  clock  idle   insertion  wire      setup   hold
+                                                              (mW)   (%)    slow (ns)  (mm)      (ns)    bufs
+===== ======================================================= ====== ====== ========== ========= ======= ======
+r13   r13's tree: buf_8, 100 um, delay cells ahead of gates    8.23  13.41  2.17-4.77  193.5     +0.098    741
+A     buf_4 cluster leaves, 250 um                             6.69  12.36  1.82-3.99  189.4     +0.112    724
+B     A without delay cells                                    6.16  10.45  1.34-3.99  184.3     +0.001  1,199
+C     B with the builder's insertion-delay balancing           8.17  16.51  2.75-3.70  208.1     +0.018  1,303
+D     B without dummy loads                                    5.67  10.16  1.34-3.98  183.7     +0.011  1,206
+F     D with a buffer per 500 um tile under each root gate       --     --  1.34-7.17  161.1     -2.030  2,791
+G     tiles of 300 um, buf_4 trunks                            4.04  10.27  1.63-7.05  162.6     -0.768  1,829
+I     buf_4 trunks, 80 um clusters, delay cells behind gates   5.26  10.86  2.34-4.67  187.3     +0.056    666
+J     I with 50 um clusters, only buf_4 listed                 5.78  11.68  2.14-4.76  189.3     +0.015    822
+K     J with a buf_4 root                                      5.36  11.54  2.42-5.22  189.7     +0.054    879
+L     K with 80 um clusters, free registers left early         4.54   9.32  1.92-5.15  186.7     +0.114  (-2.55)
+M     I with free registers left early                         4.97   9.53  1.77-4.67  186.7     +0.100    902
+N     M with far loads on buf_4                                4.80   9.28  1.77-4.73  186.6     +0.090    923
+O     N with a repeater every 400 um                           4.61   9.08  1.58-4.30  181.6     +0.074    854
+R     O with every leaf a buf_4                                4.50   9.10  1.58-4.30  181.3     +0.071    837
+===== ======================================================= ====== ====== ========== ========= ======= ======
+
+Trial E (tiles of 300 um) was stopped in its setup repair at -0.95 ns, and
+trial H, a copy of J, was stopped before it finished. L's hold column gives
+the worst hold slack, since its repair stopped after 14 buffers.
+
+Balancing by the builder (C) put 300 buffers ahead of the gates, which is
+what the idle block pays for. Splitting each root gate's loads by tile (E, F,
+G) cut the wire by 20 mm, but the builder then hung the tile buffers on a
+tree of its own and the far tiles came 3 ns late, which no repair mends. A
+``buf_4`` root (K, L) made the gated trees 0.5 ns deeper, and with the
+free-running registers left early, L's hold misses reached 2.55 ns at the
+broadcast root registers, beyond repair. The trees with a ``buf_8`` root and
+``buf_4`` below it (I to R) kept the insertion of r13's tree or less.
+
+Delay cells ahead of the free-running registers (86 in I, 0.35 mW, running
+while idle) went in M. Only the 13 port registers among the 185 keep one,
+because their arrival must stay within 0.5 ns of the mean. The other
+registers stay early, and the data paths from them took about 160 more hold
+buffers than r13's tree needed.
+
+Tree R is the release 1.1 tree (commit 48bd118). Against r13 its clock power
+is 45% lower and the idle ratio 4.3 points lower, on the same placement.
+
+Not judged here
+---------------
+
+These are placement parasitics. On r13 the routed figures came out higher
+(8.64 mW clock, 13.97% idle, against 8.23 mW and 13.41% here), so routed
+figures for R are expected about 5% above the table's. Setup and hold are
+the flow's own figures after its repair, not sign-off's.

@@ -91,7 +91,8 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       set port [get_property $pin lib_pin_name]
-      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_buf* $master]} {
+      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_buf* $master]
+          || [string match sg13g2_dlygate* $master]} {
         set out [get_pins -of_objects $cell -filter "direction == output"]
         lappend arrivals {*}[register_arrivals [get_nets -of_objects $out]]
       } elseif {$port eq "CLK" && [string match sg13g2_*df* $master]} {
@@ -159,15 +160,19 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
       }
     }
   }
+  # Every port but the clocks, enables and resets counts, the scan chains' ends too: sign-off
+  # times scan_in to a chain's first register (u_cdc/write_gray[1] on hclk, 0.51 ns early in a
+  # trial tree when it was left out).
   set ::port_registers [dict create]
-  set data_inputs [get_ports -quiet {s_axis_* m_axis_tready h*}]
-  set data_inputs [lsearch -all -inline -not -exact [lmap port $data_inputs {get_full_name $port}] hclk]
-  set data_inputs [lsearch -all -inline -not -exact $data_inputs hresetn]
-  set data_outputs [get_ports -quiet {s_axis_tready m_axis_* hrdata* hreadyout hresp}]
-  foreach path [find_timing_paths -from [get_ports $data_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+  set test_ports [get_ports {scan_en test_mode rst_n hresetn}]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $test_ports $port] < 0} { lappend inputs $port }
+  }
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
     dict set ::port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
   }
-  foreach path [find_timing_paths -to $data_outputs -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
     dict set ::port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
   }
   puts "post-CTS: [dict size $::free_flops] free-running registers, [dict size $::port_registers] port registers"
@@ -220,7 +225,7 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
         } else {
           foreach sink $sinks {
             set master [get_property [get_cells -of_objects $sink] ref_name]
-            if {[string match sg13g2_slgcp* $master]} {
+            if {[string match sg13g2_slgcp* $master] || [string match sg13g2_dlygate* $master]} {
               set out [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"]
               set arrivals [register_arrivals [get_nets -of_objects $out]]
             } elseif {[string match sg13g2_*df* $master] && ![held_early $sink]} {

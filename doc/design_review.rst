@@ -112,17 +112,52 @@ faults it found are outside the RTL.
 == ========================================================= ======== ============================================================= ==========================
 #  failing case                                              severity fix                                                           covered by
 == ========================================================= ======== ============================================================= ==========================
-21 Line of 9 pixels, then one of 7: the interface still     moderate ``eco/doc.patch`` gives the ECO revision's interface and     ECO runs partial, disable
-   predicts 2 groups and pixel 9 in lane 1, the ECO gives            spec text, applied with the other patches.                    and eco_lines
-   3 groups and pixel 9 in lane 0. The ECO revision had no
+21 Line of 9 pixels, then one of 7: the interface still      oderate  `eco/doc.patch`` gives the ECO revision's interface and       O runs partial, disable nd
+   m predicts 2 groups and pixel 9 in lane 1, the ECO gives  ` s      EC pec text, applied with the other patches.                  eco_lines
+   3 groups and pixel 9 in lane 0. The ECO revision had no            a
    interface document.
-22 The ECO bench had 14 runs and one run of 130 s, against  moderate Short lines and disable after a partial line are folded      ECO bench within the
-   the bench limits of twelve runs.                                   into the partial and disable runs; eco_lines runs only in     sign-off's limits
+22 The ECO bench had 14 runs and one run of 130 s, against   oderate  hort lines and disable after a partial line are folded        O bench within the sign-
+   m the bench limits of twelve runs.                        S        EC into the partial and disable runs; eco_lines runs only in  off's limits
                                                                       ``make eco-bench``.
-23 In the ECO revision the lane counter is 0 at every line  minor    Kept: removing about 40 flip-flops from the routed chains     listed in README
-   boundary, so the drop of a partial half, its filler               costs more ECO cells and moves than the limits allow.
+23 In the ECO revision the lane counter is 0 at every line   inor     ept: removing about 40 flip-flops from the routed chains      isted in README
+   m boundary, so the drop of a partial half, its filler     K c      l osts more ECO cells and moves than the limits allow.
    word and the DROPPED count can no longer occur.                    DROPPED reads 0 in the ECO revision.
-24 A line of 8k+1 pixels takes k+1 group times, so a line   minor    The ECO spec text gives the line time, ceil(n/8) groups of    eco_lines
-   of 9 pixels runs at 54,000 pixels/s. Every line of up             9,792 cycles, and the 90 lines/s bound (93.75 at worst).
+24 A line of 8k+1 pixels takes k+1 group times, so a line    inor     he ECO spec text gives the line time, ceil(n/8) groups of     co_lines
+   m of 9 pixels runs at 54,000 pixels/s. Every line of up   T 9      e ,792 cycles, and the 90 lines/s bound (93.75 at worst).
    to 1,024 pixels still meets 90 lines/s.
+== ========================================================= ======== ============================================================= ==========================
+
+The clock tree of release 1.1 (``buf_4`` leaves and repeaters, delay cells
+behind the gates, free-running registers left early unless on a port path)
+was reviewed from the requirements and the change alone, on the clock-step
+database of trial R (``runs/r15_clock_tree.rst``) with placement parasitics,
+one session a corner. It worked the port registers' spread, hold out of the
+early free-running registers and setup into them, the macros' read paths, the
+sequencer loop, scan shift, clock-pin slew and the idle power. The loop's
+closest end had +0.484 ns, the coefficient reads +2.50 ns and the clock pins
+132 ps at the typical corner, with no other miss than those below.
+
+== ========================================================= ======== ============================================================= ==========================
+#  failing case                                              severity fix                                                           covered by
+== ========================================================= ======== ============================================================= ==========================
+25 ``u_cdc/write_gray[1]`` heads the ``hclk`` scan chain, so major    The clock step takes its port list from the post-route step:  sign-off ``clocks`` on r15
+   ``scan_in[7]`` makes it a port register. Left early as a           every port but the clocks, ``scan_en``, ``test_mode`` and the and r16
+   free-running register, it arrived 0.511 ns before                  resets (commit 0a5e3b8). Trial S: 0.243 ns at worst.
+   ``hclk``'s mean (limit 0.5 ns), and the post-route step
+   delays ``clk`` port registers only.
+26 Seven ``clk`` port registers stayed 1.26 to 1.41 ns       inor     he specification's text is corrected. Its idle figure is      `idle_power`` on the outed
+   m early after the clock step, one delay cell each. The    T t      ` aken on the routed database, after the post-route cells.    r15 database
+   post-route step chains cells for them, some ahead of               r
+   free-running registers, which the 9.10% idle figure of
+   the clock step leaves out.
+27 The second delay pass stopped at the first pass's cells,  inor     oth passes walk through delay cells (commit 0a5e3b8). Trial   rial S of run r15
+   m so no gate or clock pin got a second cell: 925 gated    B S 8    t : 11 ``clk`` port registers beyond 0.5 ns instead of 21, 08
+   registers stayed more than 0.25 ns early.                          hold buffers instead of 837.
+28 Read fresh on the clock-step database, the SDC gives      inor     he post-route step reads the SDC again and repairs hold       ign-off ``slack`` on 5 and
+   m hold misses at ``m_axis_tdata[16]`` (-78 ps) and setup  T a      s nd setup on the extracted layout, as it did for r13.        r16
+   misses from ``m_axis_tready`` (-136 ps): the output                r1
+   stage's registers sit 0.53 ns early.
+29 The plan put the root buffer near the clock pin. The pins minor n  The plan's table and text give the wire to the roots; the     ``clock_tree_levels`` on
+   drive 976 um (``clk``) and 1,374 um (``hclk``) of wire to          clock pins' slew stays within its limit without a on-default  r15
+   roots at the centre of their sinks.                                rule.
 == ========================================================= ======== ============================================================= ==========================

@@ -218,14 +218,14 @@ built by the tree builder from the gate's loads.
 ===================== ========================================= =============== ======================
 level                 cells                                     drive           sinks
 ===================== ========================================= =============== ======================
-root                  one buffer near the clock pin             ``buf_8``       the trunk
-free-running trunk    branch buffers, repeaters every 400 um    ``buf_8``,      2 to 4
+root                  one buffer at the centre of the sinks     ``buf_8``       the trunk
+free-running trunk    branch buffers, repeaters at 400 um       ``buf_8``,      2 to 4
                                                                 ``buf_4``
 free-running leaves   clusters within 80 um                     ``buf_4``       8 at most
 gates                 118 ``sg13g2_slgcp_1`` (41 on the         (gate)          one tree root
                       free-running tree)
 gated root            one buffer at each gate's output          ``buf_8``       the gate's trunk
-gated branches        branch buffers, repeaters every 400 um    ``buf_8``,      2 to 4
+gated branches        branch buffers, repeaters at 400 um       ``buf_8``,      2 to 4
                                                                 ``buf_4``
 gated leaves          clusters within 80 um                     ``buf_4``       8 at most, 4.9 mean
 ===================== ========================================= =============== ======================
@@ -235,10 +235,13 @@ A leaf takes at most eight sinks, the kit's fanout limit. Every leaf is a
 step replaces each such ``buf_8`` whose loads are eight flip-flops or fewer.
 A load farther than 200 um from its driver gets a ``buf_4`` of its own. The
 builder adds no dummy loads (it put 419 inverters without outputs on r13's
-tree). Trunks route on Metal2 to Metal5 like signal nets, without a
-non-default rule. A wider or spaced rule would take tracks from the
-coefficient channels, which overflowed in run r02, for trunks of at most
-400 um between repeaters.
+tree). The root buffers sit at the centre of their sinks, so the pins drive
+976 um (``clk``) and 1,374 um (``hclk``) of wire to them, and a branch runs
+up to 400 um between repeaters. Trunks route on Metal2 to Metal5 like signal
+nets, without a non-default rule. A wider or spaced rule would take tracks
+from the coefficient channels, which overflowed in run r02, and the clock
+pins' slew is 132 ps at the typical corner without one (limit 150 ps,
+trial R).
 
 The tree is built without insertion-delay balancing. Balanced by the
 builder, it put 300 buffers ahead of the gates, and the idle block took
@@ -248,11 +251,15 @@ arrive more than 0.25 ns before the mean get a delay cell
 (``sg13g2_dlygate4sd3_1``, about 0.6 ns at the slow corner, or
 ``sg13g2_dlygate4sd1_1`` below a 0.5 ns deficit) in each of two passes.
 An early gate's cell goes behind it, at its output, so that the cell stops
-with the gate. A free-running register gets one only on a port path, whose
-arrival must stay within 0.5 ns of the mean (13 cells). The other 172
-free-running registers stay early, because delay cells ahead of them ran
-while the block idled (86 cells, 0.35 mW, trial I). Their skew is paid in
-hold buffers on data paths, 837 against r13's 741 after the clock step.
+with the gate. A free-running register gets one only on a port path (the
+scan chains' ends included), whose arrival must stay within 0.5 ns of the
+mean. The other free-running registers stay early, because delay cells ahead
+of them ran while the block idled (86 cells, 0.35 mW, trial I). Their skew
+is paid in hold buffers on data paths, 808 against r13's 741 after the clock
+step (trial S). Two cells do not cover the deepest deficits: 11 ``clk`` port
+registers are still up to 0.86 ns early after the clock step, and the
+post-route repair chains delay cells ahead of each ``clk`` port register
+that is more than 0.3 ns early, sized to its deficit.
 
 The macros' read paths use the skew that is left. The macros hang on the
 free-running leaves, and the registers that capture their read data sit

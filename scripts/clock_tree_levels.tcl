@@ -1,7 +1,7 @@
 # Clock tree by level: cells, drive, fanout and wire of each level, ahead of and behind the gates
 # CHECK_ODB=<database after the clock tree> openroad -exit -no_init scripts/clock_tree_levels.tcl
 # A level counts the buffers, delay cells and gates between the port and a net. Wire is the
-# routed length where the net is routed, else its half perimeter.
+# routed length on a routed database, else each net's half perimeter.
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -10,10 +10,23 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
-proc net_length {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { return [expr {[$wire getLength] / double($::dbu)}] }
-  set box [odb::newSetFromRect 0 0 0 0]
+# Routed lengths from the router's report, one file for every clock net
+proc routed_lengths {nets} {
+  set channel [file tempfile report_file .txt]
+  close $channel
+  # The report takes timing names, without the database's escapes
+  report_wire_length -net [lmap net $nets {string map {\\ {}} [$net getName]}] -detailed_route -file $report_file
+  set channel [open $report_file]
+  set lengths [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "drt:"} { dict set lengths [lindex $line 1] [lindex $line 2] }
+  }
+  close $channel
+  file delete $report_file
+  return $lengths
+}
+
+proc half_perimeter {net} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -32,8 +45,7 @@ proc net_length {net} {
 
 # Walk from each clock port
 set rows [dict create]
-set total_wire 0.0
-set failed 0
+set clock_nets {}
 foreach port {clk hclk} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
@@ -47,16 +59,15 @@ foreach port {clk hclk} {
     lassign $item net level gated
     if {[dict exists $seen [$net getId]]} continue
     dict set seen [$net getId] 1
-    set length [net_length $net]
-    set total_wire [expr {$total_wire + $length}]
+    lappend clock_nets $net
     set side [expr {$gated ? "behind" : "ahead"}]
     set key [list $port $side $level]
     if {![dict exists $rows $key]} {
-      dict set rows $key [dict create nets 0 wire 0.0 sinks 0 flops 0 macros 0 masters {}]
+      dict set rows $key [dict create nets 0 wire 0.0 sinks 0 flops 0 macros 0 masters {} members {}]
     }
     set row [dict get $rows $key]
     dict incr row nets
-    dict set row wire [expr {[dict get $row wire] + $length}]
+    dict lappend row members $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -87,6 +98,34 @@ foreach port {clk hclk} {
   }
 }
 
+# Wire of each level
+set routed 0
+foreach net $clock_nets {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} { set lengths [routed_lengths $clock_nets] }
+set total_wire 0.0
+foreach key [dict keys $rows] {
+  set row [dict get $rows $key]
+  set wire 0.0
+  foreach net [dict get $row members] {
+    if {!$routed} {
+      set length [half_perimeter $net]
+    } elseif {[dict exists $lengths [string map {\\ {}} [$net getName]]]} {
+      set length [dict get $lengths [string map {\\ {}} [$net getName]]]
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      set length 0.0
+    } else {
+      puts "clock_tree_levels FAIL: no routed length for [$net getName]"
+      exit 1
+    }
+    set wire [expr {$wire + $length}]
+  }
+  dict set row wire $wire
+  dict set rows $key $row
+  set total_wire [expr {$total_wire + $wire}]
+}
+
 # One line a level: nets, wire, sinks, and the cells that the level's nets drive
 foreach key [lsort -index 2 -integer [lsort -index 1 [lsort -index 0 [dict keys $rows]]]] {
   lassign $key port side level
@@ -98,4 +137,4 @@ foreach key [lsort -index 2 -integer [lsort -index 1 [lsort -index 0 [dict keys 
     [dict get $row sinks] [expr {[dict get $row sinks] / double([dict get $row nets])}] [dict get $row flops] [dict get $row macros] \
     [expr {[llength $cells] ? [join $cells ", "] : "no cells"}]]
 }
-puts [format "clock_tree_levels: %.0f um of clock wire in all" $total_wire]
+puts [format "clock_tree_levels: %.0f um of clock wire in all, %s" $total_wire [expr {$routed ? "routed" : "half perimeters"}]]

@@ -54,6 +54,7 @@ M     I with free registers left early                         4.97   9.53  1.77
 N     M with far loads on buf_4                                4.80   9.28  1.77-4.73  186.6     +0.090    923
 O     N with a repeater every 400 um                           4.61   9.08  1.58-4.30  181.6     +0.074    854
 R     O with every leaf a buf_4                                4.50   9.10  1.58-4.30  181.3     +0.071    837
+S     R, scan chain ends as port registers, second pass on     4.57   9.23  1.58-4.30  181.6     +0.121    808
 ===== ======================================================= ====== ====== ========== ========= ======= ======
 
 Trial E (tiles of 300 um) was stopped in its setup repair at -0.95 ns, and
@@ -75,13 +76,28 @@ because their arrival must stay within 0.5 ns of the mean. The other
 registers stay early, and the data paths from them took about 160 more hold
 buffers than r13's tree needed.
 
-Tree R is the release 1.1 tree (commit 48bd118). Against r13 its clock power
-is 45% lower and the idle ratio 4.3 points lower, on the same placement.
+A design review of tree R (``doc/design_review.rst``, rows 25 to 29) found
+the first register of the ``hclk`` scan chain 0.511 ns before ``hclk``'s
+mean, because the clock step's port list left the scan ports out, and a
+second delay pass that never added a cell, because it stopped at the first
+pass's cells. Tree S fixes both (commit 0a5e3b8). Its ``hclk`` port registers
+are within 0.243 ns of the mean, 11 ``clk`` port registers are more than
+0.5 ns early against 21 in R (the post-route step delays those), and the
+clock step added 29 fewer hold buffers. Eight more delay cells ahead of
+free-running port registers cost 0.03 mW of idle power.
+
+Tree S is the release 1.1 tree, and run r15 built exactly this database
+(its ``4_cts.odb`` equals trial S's byte for byte). Against r13 its clock
+power is 45% lower and the idle ratio 4.2 points lower, on the same
+placement. The pictures ``clock_tree_r13_cts.png`` and
+``clock_tree_r15_cts.png`` show both trees' nets as flight lines from driver
+to loads (green ahead of the gates, yellow behind them), with excerpts in
+``clock_tree_r13_cts.txt`` and ``clock_tree_r15_cts.txt``.
 
 Not judged here
 ---------------
 
 These are placement parasitics. On r13 the routed figures came out higher
 (8.64 mW clock, 13.97% idle, against 8.23 mW and 13.41% here), so routed
-figures for R are expected about 5% above the table's. Setup and hold are
+figures for S are expected about 5% above the table's. Setup and hold are
 the flow's own figures after its repair, not sign-off's.

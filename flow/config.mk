@@ -92,6 +92,7 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ASD_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ASD_ROOT)/flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ASD_ROOT)/flow/post_grt.tcl
 
 # Finishing

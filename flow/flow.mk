@@ -30,8 +30,8 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macros.tcl ro
   fastroute.tcl unit_report.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_chains.tcl timing_report.tcl)
 CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl post_grt.tcl)
-REPAIR_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl route_extract.tcl post_route_repair.tcl)
+ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl pre_grt.tcl post_grt.tcl)
+REPAIR_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl pre_grt.tcl route_extract.tcl post_route_repair.tcl)
 
 define flow_stamp
 	@mkdir -p $(FLOW_STAMPS)
@@ -150,7 +150,8 @@ ECO_ORFS = cd $(ECO_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-dire
   LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
 ECO_INPUTS = $(wildcard $(FLOW_ROOT)/eco/*.patch) $(FLOW_ROOT)/flow/eco_edit.tcl \
-  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/route_extract.tcl $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/pre_grt.tcl $(FLOW_ROOT)/flow/route_extract.tcl \
+  $(FLOW_ROOT)/flow/config.mk \
   $(FLOW_ROOT)/flow/flow.mk
 
 .PHONY: eco eco-synth

@@ -94,6 +94,21 @@ placement. The pictures ``clock_tree_r13_cts.png`` and
 to loads (green ahead of the gates, yellow behind them), with excerpts in
 ``clock_tree_r13_cts.txt`` and ``clock_tree_r15_cts.txt``.
 
+Global route
+------------
+
+The first full build of tree S stopped in global routing (GRT-0116). The
+first route had needed five extra iterations to clear its overflow, and
+after the stage's own repair, bins in channel B near the C2 and C3 pins
+(x 1,050 to 1,470 um, y 612 to 705 um) stayed one track over their 20 to 22
+horizontal tracks. The tree itself puts less clock wire there than r13's:
+308 clock nets span 24.4 mm of the channel against 334 nets and 26.9 mm on
+r13's tree. The overflow comes from the channel's signal nets at the margin.
+With Metal3 at 0.45 of its tracks the stage failed the same way; at 0.40
+(``flow/pre_grt.tcl``) it ended without overflow and with -0.058 ns of setup
+at global route, against -0.157 ns in r13. Placement keeps 0.5, so the
+placed database stays r13's.
+
 Not judged here
 ---------------
 

@@ -1,4 +1,4 @@
-# asd_top eco r14, written by make views (flow/views.tcl)
+# asd_top eco r16, written by make views (flow/views.tcl)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

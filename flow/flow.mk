@@ -158,9 +158,10 @@ ECO_INPUTS = $(wildcard $(FLOW_ROOT)/eco/*.patch) $(FLOW_ROOT)/flow/eco_edit.tcl
 
 # Setup margin of both ECO rounds. Without one, run 7's second round read +0.140 ns on the paths
 # through the change and sign-off read -0.208 ns, since the buffers that it added were timed on
-# placement estimates. The base's in-session worst setup slack was 0.185 ns, so the margin
-# reaches only paths through the change.
-ECO_SETUP_MARGIN = 0.1
+# placement estimates. The base's own repair keeps 0.3 ns: with the ECO's rounds at 0.1, run r16
+# signed off at +0.121 ns on a path from a lane's result_valid through the changed start decision
+# to the channel C address, and at 0.3 the same base gave +0.256 ns with 38 cells added.
+ECO_SETUP_MARGIN = 0.3
 
 $(ECO_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
 	@mkdir -p $(ECO_STAMPS)

@@ -52,6 +52,48 @@ foreach net_name [lsort [dict keys $clock_nets]] {
 }
 puts "post-CTS: $branch buffers for clock loads farther than 200 um from their driver"
 
+# Clock fanout
+# With a repeater every 400 um the builder joins short branches at the root of a gate's tree, and
+# seven roots drove 16 or 32 loads in run r15, against the kit's fanout limit of 8. The loads of
+# such a buffer are halved along their longer span until eight or fewer remain, and each group
+# gets a buffer at its centre.
+proc split_loads {loads} {
+  if {[llength $loads] <= 8} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis [lsort -index 3 $loads]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]
+}
+
+set fanout_buffers 0
+foreach cell [get_cells -quiet clkbuf_*] {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $pins] <= 8} continue
+  set loads {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $x $y $pin [get_full_name $pin]]
+  }
+  foreach group [split_loads $loads] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set count [llength $group]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name clkbuf_fanout_$fanout_buffers -net_name clknet_fanout_$fanout_buffers
+    incr fanout_buffers
+  }
+}
+puts "post-CTS: $fanout_buffers buffers for clock buffers over a fanout of 8"
+
 # Leaf buffers
 # The tree builder gives its last level the root buffer, buf_8, which drives at most eight clock
 # pins within 80 um (about 35 fF). A buf_4 serves that load at half the input capacitance, and

@@ -233,7 +233,11 @@ gated leaves          clusters within 80 um                     ``buf_4``       
 A leaf takes at most eight sinks, the kit's fanout limit. Every leaf is a
 ``buf_4``: the builder gives its last level the root buffer, and the clock
 step replaces each such ``buf_8`` whose loads are eight flip-flops or fewer.
-A load farther than 200 um from its driver gets a ``buf_4`` of its own. The
+A load farther than 200 um from its driver gets a ``buf_4`` of its own.
+Where the builder joins short branches straight to a root and leaves it
+with more than eight loads, the clock step halves the loads along their
+longer span until each group has eight or fewer, under a ``buf_8`` of its
+own (16 such buffers on r13's placement). The
 builder adds no dummy loads (it put 419 inverters without outputs on r13's
 tree). The root buffers sit at the centre of their sinks, so the pins drive
 976 um (``clk``) and 1,374 um (``hclk``) of wire to them, and a branch runs

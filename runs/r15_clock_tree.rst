@@ -55,6 +55,8 @@ N     M with far loads on buf_4                                4.80   9.28  1.77
 O     N with a repeater every 400 um                           4.61   9.08  1.58-4.30  181.6     +0.074    854
 R     O with every leaf a buf_4                                4.50   9.10  1.58-4.30  181.3     +0.071    837
 S     R, scan chain ends as port registers, second pass on     4.57   9.23  1.58-4.30  181.6     +0.121    808
+T     S with a repeater every 200 um and the fanout split        --     --  1.93-5.22    --      +0.055    701
+U     S with the fanout split                                  4.57   9.23  1.58-4.30    --      +0.045    828
 ===== ======================================================= ====== ====== ========== ========= ======= ======
 
 Trial E (tiles of 300 um) was stopped in its setup repair at -0.95 ns, and
@@ -86,7 +88,7 @@ are within 0.243 ns of the mean, 11 ``clk`` port registers are more than
 clock step added 29 fewer hold buffers. Eight more delay cells ahead of
 free-running port registers cost 0.03 mW of idle power.
 
-Tree S is the release 1.1 tree, and run r15 built exactly this database
+Tree S is the tree of run r15, which built exactly this database
 (its ``4_cts.odb`` equals trial S's byte for byte). Against r13 its clock
 power is 45% lower and the idle ratio 4.2 points lower, on the same
 placement. The pictures ``clock_tree_r13_cts.png`` and
@@ -108,6 +110,26 @@ With Metal3 at 0.45 of its tracks the stage failed the same way; at 0.40
 (``flow/pre_grt.tcl``) it ended without overflow and with -0.058 ns of setup
 at global route, against -0.157 ns in r13. Placement keeps 0.5, so the
 placed database stays r13's.
+
+Fanout
+------
+
+Sign-off's record run of r15 failed its electrical check: seven root
+buffers of gated trees (``u_input/pipe_clk``, four coefficient capture
+trees, the write data and the output buffer) drove 32 or 16 loads, against
+the kit's fanout limit of 8. With a repeater every 400 um the builder joins
+branches that lie closer than that straight to the root. The trials had been
+judged on power, insertion, slack and slew, and the fanout of clock buffers
+was not read until sign-off. On tree S's database a count of clock cells over
+eight loads gives the same seven, and r13's tree has none.
+
+Trial T went back to a repeater every 200 um. It still needed 4 split
+buffers, and its registers came 0.65 ns later on average (mean 4.20 ns).
+Trial U keeps tree S and splits each such buffer's loads along their longer
+span into groups of eight or fewer, with a ``buf_8`` at each group's centre:
+16 buffers, no cell over a fanout of 8, and the same clock power, idle ratio
+and insertion as S. The clock step does this from commit 055decf, and run
+r17 is built with it.
 
 Not judged here
 ---------------

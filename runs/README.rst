@@ -49,6 +49,13 @@ r13  213a91b GDS and        +0.302     0          +0.024     0          0       
 r14  213a91b ECO on r13,    +0.302     0          +0.028     0          0        680,247    release 1.0.1 ECO: start_result
              sign-off                                                                        formed beside the unit, +2.516 ns
              (record)                                                                        through the change; 37 added, 1 moved
+r15  213a91b GDS and        +0.318     0          +0.031     0          0        680,247    release 1.1 tree (buf_4, 400 um,
+             sign-off                                                                        delay cells behind gates): clock
+             (record)                                                                        4.89 mW, idle 9.85%, 33.58 mW;
+                                                                                             sign-off failed fanout at 7 roots
+r16  213a91b ECO on r15,    +0.121     0          +0.032     0          0        680,247    ECO rounds at 0.1 ns margin fall
+             sign-off                                                                        short of +0.25 ns; 0.3 ns gives
+             (record)                                                                        +0.256 ns on the same base
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
@@ -61,6 +68,13 @@ ECO layout in ``route_r08_eco.png``), ``r09_r10_slow_corner.rst`` (with
 ``release_1.0_checks.txt`` and ``route_r11.png``), ``release_1.0.1.rst`` for
 runs r13 and r14 (with ``release_1.0.1_signoff.txt``,
 ``release_1.0.1_checks.txt``, ``compare_r13a_r13b.txt``,
-``compare_r09_r11.txt`` and ``route_r13.png``), ``views_models.rst`` for
+``compare_r09_r11.txt`` and ``route_r13.png``), ``r15_clock_tree.rst``
+for the clock-tree trials of release 1.1 (with the trees' pictures and
+excerpts ``clock_tree_r13_cts``, ``clock_tree_r15_cts``,
+``clock_tree_r13_routed.txt`` and ``clock_tree_r15_routed.txt``),
+``release_1.1.rst`` for runs r15 and r16 (with ``release_1.1_signoff.txt``,
+``release_1.1_checks.txt`` and ``route_r15.png``),
+``release_1.0.1_typ_power.txt`` for the typical corner of r13 and r14,
+``views_models.rst`` for
 the timing models and ``views_manifest.rst`` for the view files of r11 and
 r12. Row r08 gives the ECO revision's figures; its base is r07's.

@@ -11,57 +11,51 @@ clocked at 117.5 MHz, with an AHB-Lite port for the host and AXI4-Stream ports
 for pixels and results. Two revisions are delivered: the base, and an ECO in
 which a line's last pixels start a partial group at once (`eco/README.rst`).
 
-![units of the routed base, run r13](runs/route_r13_small.png)
+![units of the routed base, run r15](runs/route_r15_small.png)
+
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 rebuilds the clock tree for power; RTL, outline, floorplan and
+placement stay as in release 1.0.1. The plan is in the specification's
+clock-tree section, the trees tried at the clock step in
+`runs/r15_clock_tree.rst`, and the first full build in
+`runs/release_1.1.rst`.
+
+- **The tree.** Leaves and repeaters are `buf_4` under `buf_8` roots, a
+  repeater every 400 um instead of 100, no dummy loads (r13's tree had 419
+  inverters with no output), and each `buf_8` leaf with eight flip-flops or
+  fewer becomes a `buf_4`. Delay cells that move early leaves toward the mean
+  go behind the clock gates, so they stop with them; a free-running register
+  gets one only on a port path. The root gates stay beside the sequencer.
+- **What it saves.** On the same placement, run r15's clock network takes
+  4.89 mW of busy power at the slow corner against r13's 8.64 mW, and the
+  idle block 9.85% of the busy power against 13.97%. Sign-off's workload
+  power is 33.58 mW against 37.37 mW. Pictures of both trees at the clock
+  step: `runs/clock_tree_r13_cts.png`, `runs/clock_tree_r15_cts.png`.
+- **What failed.** r15's record run failed sign-off's electrical check: with
+  a repeater every 400 um the builder left seven gated trees' roots with 16
+  or 32 loads (limit 8). The ECO revision r16 signed off its timing at
+  +0.121 ns, short of +0.25 ns, because the ECO's repair kept only 0.1 ns of
+  margin. Commit 055decf splits such clock loads in the clock step and gives
+  the ECO the base's 0.3 ns; on r15's database the ECO then reached +0.256 ns.
+- **Not yet run.** The build of 055decf (runs r17 and r18), its record runs,
+  the views and `runs/signoff.csv` from it, build B, `make signoff`, `make
+  release` and `make compare`. The committed views are r15's and r16's, so
+  sign-off's `rebuilt` will fail on a build of 055decf until they are
+  replaced.
+
+Typical-corner power and IR drop of release 1.0.1's databases (sign-off
+`--only power,ir -D power_corner=typ_1p20V_25C`): 44.96 mW (r13) and
+44.97 mW (r14), IR drop 0.142% in both (`runs/release_1.0.1_typ_power.txt`).
 
 ## Release 1.0.1
 
-Release 1.0.1 fixes what a rebuild of release 1.0 showed: the flow did not
-repeat from the clock tree on, the count of endpoints under exceptions moved
-with routing, and the ECO's margin depended on the base's layout (record:
-`runs/release_1.0.1.rst`). Its figures come from runs r13 (base) and r14
-(ECO), built twice from commit 7d38b97, each time from a fresh clone into an
-empty folder (builds A and B, side by side on separate cores, eight threads
-each).
-
-- **The flow repeats exactly.** The clock-tree hook walked clock nets in the
-  order of their handles' text, a memory address; it now walks them by name.
-  `scripts/compare_builds.sh` (`make compare OTHER=<folder>`) compares two
-  builds stage by stage: the DEF and netlist of every stage's database, the
-  SDC, routing guides, GDS and every view file. On A and B, 77 of 78 items
-  are identical; the one difference is the commit named in the ECO views'
-  `run.txt` (build A's checkout was advanced before that file was written)
-  (`runs/compare_r13a_r13b.txt`). On the build folders of runs r09 and r11
-  the same script fails from the clock tree on (`runs/compare_r09_r11.txt`).
-- **Exceptions end where they should.** The reset ports' max-delay and
-  hold exceptions had no `-to`, so they also reached the antenna diodes that
-  routing puts on the port nets: one diode more on `hresetn`, counted under
-  both exceptions, made 372 against 370. They now end at asynchronous
-  register pins; 360 endpoints are under exceptions in both revisions.
-- **The ECO closes by its structure.** `start_result` is formed beside the
-  compare unit from its RTL definition instead of from the lanes' take
-  outputs, so no path through the change crosses the die and comes back in
-  one cycle. Sign-off's own analysis gives +2.516 ns as the worst slack
-  through the change (+5.069 ns at the lane counter), against +0.025 ns in
-  r12 and -0.126 ns in the rebuild of release 1.0.
-- **One Liberty set.** `flow/config.mk` names the Liberty files of every
-  corner once; the views and the own timing and power scripts read them
-  through `scripts/libs.sh`. The sequencer loop's closest end reads +0.376 ns
-  in `scripts/loop_slack.tcl` and +0.3755 ns in sign-off (r13).
-
-Sign-off's record runs of both revisions (`signoff run signoff/asd_top.toml
---record`, and `-D variant=eco`) ended **SIGNOFF PASS** (30 and 31 checks
-passed; `record` wrote the figures now in `runs/signoff.csv`). The ECO's run
-was in build B, whose views passed `rebuilt` against those committed from
-build A. `signoff/pending` is empty.
-
-On a third fresh clone (build C), `make signoff` and then `make release`
-ended **SIGNOFF PASS** on both revisions against the committed views and
-record (`make signoff`: 31 and 32 checks passed, `rebuilt` 9 of 9 and
-`record` 20 of 20 in each; `make release`: 31 and 32 passed), with nothing
-committed in between. Build C was cloned at dbf4e57 and fast-forwarded to
-2b595a8, this record's commit, after its flow: no flow input differs between
-them and no stage reran. Its stages and views equal build A's
-(`runs/compare_r13a_r13c.txt`).
+Release 1.0.1 is commit 39f4d8e, runs r13 (base) and r14 (ECO), both SIGNOFF
+PASS in their record runs and in a third clean build's `make signoff` and
+`make release` (`runs/release_1.0.1.rst`). It made the flow repeat exactly
+(two clean builds identical stage by stage), ended the reset exceptions at
+register pins, formed the ECO's `start_result` beside the compare unit and
+put every Liberty file in one list (`flow/config.mk`).
 
 ## Release 1.0
 
@@ -88,10 +82,35 @@ floorplan check's 3 points.
 ## Targets and results
 
 Every target is judged at the slow corner (1.08 V, 125 C) with 5% OCV, hold at
-the fast corner too. The sign-off figures are from the record run of each
-revision (`runs/release_1.0.1_signoff.txt`, recorded in `runs/signoff.csv`),
-the others from the project's own scripts in the same build (`make
-checks-both`, excerpts in `runs/release_1.0.1_checks.txt`).
+the fast corner too.
+
+### Release 1.1, runs r15 and r16
+
+Sign-off figures from the record runs of r15 and r16
+(`runs/release_1.1_signoff.txt`), the others from the project's own scripts
+in the same build (`runs/release_1.1_checks.txt`). Neither revision is
+signed off.
+
+| target | release 1.1 | base, run r15 | ECO, run r16 |
+|---|---|---|---|
+| clock-network power | busy at most 5.5 mW | met, 4.89 mW (`idle_power`; sign-off 4.89 mW) | met, 4.89 mW (`idle_power`) |
+| total power | sign-off's `power_mw` at most 34.5 mW | met, 33.58 mW | met, 33.58 mW |
+| idle power | at most 10% of busy at slow, 15% at every corner | met, 9.85% slow, 9.87% typical, 9.81% fast | met, 9.85%, 9.87%, 9.81% |
+| setup | at least +0.25 ns at slow with OCV | met, +0.318 ns | **missed, +0.121 ns** (ECO margin; +0.256 ns with the fix of 055decf) |
+| hold | met at slow and fast | met, +0.031 ns | met, +0.032 ns |
+| clock pins | slew 150 ps at typical; port registers within 0.5 ns | met, 138 ps and 0.447 ns | met, 139 ps and 0.448 ns |
+| gating | at least 90% | met, 96.5% | met, 96.5% |
+| sequencer loop | positive slack at its ends and root-gate enables | met, +0.399 ns closest (C4 address) | met, +0.121 ns closest (C4 address) |
+| layout | DRC, LVS, antenna and IR drop clean | met; IR 0.140% (1.52 mV) | met; IR 0.141% (1.52 mV) |
+| sign-off | SIGNOFF PASS with `--release` | **failed**: electrical, fanout of seven clock roots (fixed in 055decf, not rerun) | **failed**: electrical, the base's seven clock roots |
+| ECO | at most 150 added and 400 moved, frozen, +0.1 ns through the change | | 38 added, 6 removed, 1 resized, 1 moved, frozen passes (sign-off); `eco_paths` not run, the worst path (+0.121 ns) runs through the change |
+
+### Release 1.0.1, runs r13 and r14
+
+The sign-off figures are from the record run of each revision
+(`runs/release_1.0.1_signoff.txt`, recorded in `runs/signoff.csv`), the
+others from the project's own scripts in the same build (`make checks-both`,
+excerpts in `runs/release_1.0.1_checks.txt`).
 
 | target | specification | base, run r13 | ECO, run r14 |
 |---|---|---|---|
@@ -113,7 +132,17 @@ checks-both`, excerpts in `runs/release_1.0.1_checks.txt`).
 
 ## Status
 
-Closed in runs r13 and r14: every sign-off check of both revisions in the
+Release 1.1 is open. Its first build (runs r15 and r16, commit 802694b) met
+every power target and was routed clean, but is not signed off: the base's
+record run failed sign-off's electrical check on clock fanout, and the ECO
+missed the release's +0.25 ns setup target at +0.121 ns. Commit 055decf fixes
+both; its build (runs r17 and r18) was started and had not finished. Still to
+run for release 1.1: build A of 055decf with its record runs and views,
+build B (`make signoff`, `make release`), `make compare`, and the ECO's
+`scripts/eco_paths.tcl` (not run on r16). `signoff/pending` is empty, since
+the current flow commit is not yet judged.
+
+Release 1.0.1 (commit 39f4d8e) closed in runs r13 and r14: every sign-off check of both revisions in the
 record runs and in build C's `make signoff` and `make release` (SIGNOFF PASS); the locked limits, die-area goal included
 (sign-off's `lock`); coverage and mutants as `tb/README.rst` gives them; the
 project's own scripts on both revisions (four-state reset, scan shift,
@@ -126,7 +155,7 @@ corners (`scripts/model_check.tcl`). Two clean builds of one commit are
 identical stage by stage (`scripts/compare_builds.sh`). The own timing and
 power scripts read the Liberty files that the flow and sign-off read.
 
-Open: nothing in `signoff/pending`. Build C was a fresh clone one commit
+In release 1.0.1 nothing was open in `signoff/pending`. Build C was a fresh clone one commit
 before the release record, fast-forwarded after its flow (see Release 1.0.1).
 
 Weaknesses, listed:
@@ -143,8 +172,16 @@ Weaknesses, listed:
   pixel-buffer read probes catch 13 and 100, but sign-off's bench may not bind
   them, so they run in the own idle-power script on the routed netlist. 102 is
   cleared by the first clk edge of any allowed reset (`tb/README.rst`).
-- The 146 delay cells that the tree hook puts ahead of the clock gates run while
-  idle and take 0.64 mW of the 3.34 mW idle power at the slow corner (r13).
+- The 34 delay cells that still sit ahead of the clock gates, on free-running
+  port registers, run while idle and take 0.13 mW of the 1.98 mW idle power at
+  the slow corner (r15; r13 had 146 cells and 0.64 mW). The idle ratio,
+  9.85%, is 0.15 points inside its 10% target.
+- The free-running registers that are on no port path stay up to 2.2 ns
+  before the mean clock arrival (r15: `clk` spread 2.89 ns at slow against
+  r13's 2.45 ns), which costs hold buffers on their data paths.
+- The trees tried in `runs/r15_clock_tree.rst` were judged on power,
+  insertion, slack and slew, but not on the clock buffers' fanout, which
+  only sign-off read (run r15).
 - The timing models match flat timing exactly for the specification's drivers
   (`sg13g2_buf_4`) and loads; a top with other drivers must time the block
   flat (`runs/views_models.rst`).
@@ -158,7 +195,8 @@ Weaknesses, listed:
   calls, passed on a fresh clone of 9e9f842 with an empty build folder and an
   empty HOME (8 of 8 steps, 844 s).
 
-Run records: `runs/release_1.0.1.rst` (this release), `runs/release_1.0.rst`, `runs/r09_r10_slow_corner.rst`,
+Run records: `runs/release_1.1.rst` and `runs/r15_clock_tree.rst` (release 1.1),
+`runs/release_1.0.1.rst`, `runs/release_1.0.rst`, `runs/r09_r10_slow_corner.rst`,
 `runs/r08_eco.rst`, `runs/r07_repair_parasitics.rst` and earlier ones listed in
 `runs/README.rst`.
 

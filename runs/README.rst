@@ -56,6 +56,9 @@ r15  213a91b GDS and        +0.318     0          +0.031     0          0       
 r16  213a91b ECO on r15,    +0.121     0          +0.032     0          0        680,247    ECO rounds at 0.1 ns margin fall
              sign-off                                                                        short of +0.25 ns; 0.3 ns gives
              (record)                                                                        +0.256 ns on the same base
+r17  213a91b GDS, partial   +0.337     0          +0.031     0          0        680,247    fanout split and ECO margin 0.3:
+             sign-off                                                                        electrical passes; one clock pin
+                                                                                             155 ps at typical (far-load wire)
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
@@ -73,7 +76,8 @@ for the clock-tree trials of release 1.1 (with the trees' pictures and
 excerpts ``clock_tree_r13_cts``, ``clock_tree_r15_cts``,
 ``clock_tree_r13_routed.txt`` and ``clock_tree_r15_routed.txt``),
 ``release_1.1.rst`` for runs r15 and r16 (with ``release_1.1_signoff.txt``,
-``release_1.1_checks.txt`` and ``route_r15.png``),
+``release_1.1_checks.txt`` and ``route_r15.png``) and the partial sign-off
+of r17 (``r17_partial.txt``),
 ``release_1.0.1_typ_power.txt`` for the typical corner of r13 and r14,
 ``views_models.rst`` for
 the timing models and ``views_manifest.rst`` for the view files of r11 and

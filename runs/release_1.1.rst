@@ -157,11 +157,34 @@ eight flow threads. Record run of the base 78 minutes and of the ECO
 same tree, at commit 0a5e3b8, stopped in global routing after 25 minutes
 (``r15_clock_tree.rst``).
 
+Run r17, partial
+----------------
+
+Build A of 055decf (fanout split, ECO margin 0.3 ns) reached the base's GDS
+in 99 minutes, and a partial sign-off (``--only
+slack,electrical,clocks,power``) and the idle-power script ran on it
+(``r17_partial.txt``):
+
+- electrical passes: no clock buffer drives more than eight loads;
+- setup +0.337 ns, hold +0.031 ns, workload power 33.59 mW;
+- clock network 4.90 mW busy, idle 9.83% at slow, 9.84% typical, 9.79% fast;
+- clocks fails on one pin: ``u_bcast/lane_dump[7]`` sees 155 ps of clock
+  slew at the typical corner against 150 ps.
+
+That flip-flop shares its leaf net with a far-load buffer 1,314 um away. The
+far-load step moves far loads to a buffer at their own centre but leaves the
+long wire to that buffer on the original net, which here carries 1,775 um of
+routed wire behind one ``buf_8``. In r15 the same pin read 138 ps. The next
+step is to drive such a far group from a buffer beside the original driver
+as well, so that the long wire leaves the shared net, and to check clock-pin
+slew at the typical corner on every trial tree.
+
 Not run
 -------
 
-Runs r17 and r18 (commit 055decf) were building when this record was
-written. No record run, build B, ``make signoff``, ``make release`` or
-``make compare`` has been run for release 1.1. The own checks ran on r15 and
+Run r18 (the ECO on r17) and both revisions' views were still building when
+this record was written. No record run of r17 or r18, build B, ``make
+signoff``, ``make release`` or ``make compare`` has been run for release
+1.1, and ``scripts/eco_paths.tcl`` was not run on r16. The own checks ran on r15 and
 r16 (``make checks-both`` in build A), the timing models' check on their
 views.

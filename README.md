@@ -38,11 +38,12 @@ clock-tree section, the trees tried at the clock step in
   +0.121 ns, short of +0.25 ns, because the ECO's repair kept only 0.1 ns of
   margin. Commit 055decf splits such clock loads in the clock step and gives
   the ECO the base's 0.3 ns; on r15's database the ECO then reached +0.256 ns.
-- **Not yet run.** The build of 055decf (runs r17 and r18), its record runs,
-  the views and `runs/signoff.csv` from it, build B, `make signoff`, `make
-  release` and `make compare`. The committed views are r15's and r16's, so
-  sign-off's `rebuilt` will fail on a build of 055decf until they are
-  replaced.
+- **Not yet run.** A build that passes sign-off, its record runs, the views
+  and `runs/signoff.csv` from it, build B, `make signoff`, `make release` and
+  `make compare`. Run r17 (055decf) fixed the fanout and passed setup at
+  +0.337 ns, but one clock pin sees 155 ps at typical (limit 150 ps). The
+  committed views are r15's and r16's, so sign-off's `rebuilt` fails on a
+  build of the current commit until they are replaced.
 
 Typical-corner power and IR drop of release 1.0.1's databases (sign-off
 `--only power,ir -D power_corner=typ_1p20V_25C`): 44.96 mW (r13) and
@@ -136,11 +137,15 @@ Release 1.1 is open. Its first build (runs r15 and r16, commit 802694b) met
 every power target and was routed clean, but is not signed off: the base's
 record run failed sign-off's electrical check on clock fanout, and the ECO
 missed the release's +0.25 ns setup target at +0.121 ns. Commit 055decf fixes
-both; its build (runs r17 and r18) was started and had not finished. Still to
-run for release 1.1: build A of 055decf with its record runs and views,
-build B (`make signoff`, `make release`), `make compare`, and the ECO's
-`scripts/eco_paths.tcl` (not run on r16). `signoff/pending` is empty, since
-the current flow commit is not yet judged.
+both. Its base, run r17, passes sign-off's electrical and slack checks
+(setup +0.337 ns, 33.59 mW, idle 9.83%) but fails `clocks` on one pin:
+`u_bcast/lane_dump[7]` sees 155 ps of clock slew at typical (limit 150 ps),
+because it shares a net with the 1.3 mm wire to a far-load buffer
+(`runs/release_1.1.rst`, `runs/r17_partial.txt`). Still to do for release
+1.1: that fix, a clean build with its record runs and views, build B (`make
+signoff`, `make release`), `make compare`, and the ECO's `scripts/eco_paths.tcl`
+(not run on r16; r18 did not finish). `signoff/pending` is empty, since no
+build of the current flow commit has had its whole sign-off.
 
 Release 1.0.1 (commit 39f4d8e) closed in runs r13 and r14: every sign-off check of both revisions in the
 record runs and in build C's `make signoff` and `make release` (SIGNOFF PASS); the locked limits, die-area goal included
@@ -239,7 +244,9 @@ rebuilt, both whole sign-offs side by side), and each release run 26 to 28
 minutes when it ran alone or beside one other (`runs/release_1.0.rst`). In
 release 1.0.1, two builds side by side took 105 and 107 minutes each, and a
 whole sign-off 83 (base) and 103 minutes (ECO) beside other work
-(`runs/release_1.0.1.rst`). `make compare OTHER=<build folder>` compares
+(`runs/release_1.0.1.rst`). In release 1.1, `make views-all` took 96 minutes
+from an empty folder and a record run 78 minutes for each revision, the two
+side by side (`runs/release_1.1.rst`). `make compare OTHER=<build folder>` compares
 this build with another, stage by stage (`scripts/compare_builds.sh`).
 
 ## Layout of the repository
@@ -253,7 +260,7 @@ this build with another, stage by stage (`scripts/compare_builds.sh`).
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and the floorplan, pin, grid, scan, clock, repair, ECO and view scripts |
 | `eco/` | the ECO revision as patches on a copy, and its make targets |
-| `scripts/` | the project's own checks: scan shift, four-state reset, gating ratio, idle power, floorplan figures, clock skew, sequencer loop, ECO paths, build comparison; `libs.sh` lists each corner's Liberty files from `flow/config.mk` |
+| `scripts/` | the project's own checks: scan shift, four-state reset, gating ratio, idle power, floorplan figures, clock skew, sequencer loop, ECO paths, build comparison; the clock tree by level and its picture (`make clock-figures`); `libs.sh` lists each corner's Liberty files from `flow/config.mk` |
 | `signoff/` | sign-off configuration of both revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |

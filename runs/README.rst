@@ -59,6 +59,9 @@ r16  213a91b ECO on r15,    +0.121     0          +0.032     0          0       
 r17  213a91b GDS, partial   +0.337     0          +0.031     0          0        680,247    fanout split and ECO margin 0.3:
              sign-off                                                                        electrical passes; one clock pin
                                                                                              155 ps at typical (far-load wire)
+r18  213a91b ECO on r17,    +0.153     0          +0.031     0          0        680,247    ECO rounds at 0.3 ns still short:
+             partial                                                                         lane counter to lane 7's result
+             sign-off                                                                        gate across the die
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,

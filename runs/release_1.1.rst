@@ -171,6 +171,14 @@ slack,electrical,clocks,power``) and the idle-power script ran on it
 - clocks fails on one pin: ``u_bcast/lane_dump[7]`` sees 155 ps of clock
   slew at the typical corner against 150 ps.
 
+The ECO on it, run r18, passes frozen, electrical, slack and power in a
+partial sign-off (38 cells added, 6 removed, 1 resized, none moved) with the
+same clock-pin miss, and its setup is +0.153 ns: with 0.3 ns of margin in its
+rounds it still falls short of +0.25 ns. Its worst path runs from the compare
+unit's lane counter (``u_compare/lane[1]``) to the enable of lane 7's result
+gate, across the die. So the margin alone, which gave +0.256 ns on r15, is
+not a fix, and the ECO needs a second attempt at that path.
+
 That flip-flop shares its leaf net with a far-load buffer 1,314 um away. The
 far-load step moves far loads to a buffer at their own centre but leaves the
 long wire to that buffer on the original net, which here carries 1,775 um of
@@ -182,8 +190,8 @@ slew at the typical corner on every trial tree.
 Not run
 -------
 
-Run r18 (the ECO on r17) and both revisions' views were still building when
-this record was written. No record run of r17 or r18, build B, ``make
+Both revisions' views of 055decf were still building when this record was
+written. No record run of r17 or r18, build B, ``make
 signoff``, ``make release`` or ``make compare`` has been run for release
 1.1, and ``scripts/eco_paths.tcl`` was not run on r16. The own checks ran on r15 and
 r16 (``make checks-both`` in build A), the timing models' check on their

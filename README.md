@@ -37,7 +37,8 @@ clock-tree section, the trees tried at the clock step in
   or 32 loads (limit 8). The ECO revision r16 signed off its timing at
   +0.121 ns, short of +0.25 ns, because the ECO's repair kept only 0.1 ns of
   margin. Commit 055decf splits such clock loads in the clock step and gives
-  the ECO the base's 0.3 ns; on r15's database the ECO then reached +0.256 ns.
+  the ECO the base's 0.3 ns; on r15's database the ECO then reached +0.256 ns,
+  on r17's only +0.153 ns (run r18).
 - **Not yet run.** A build that passes sign-off, its record runs, the views
   and `runs/signoff.csv` from it, build B, `make signoff`, `make release` and
   `make compare`. Run r17 (055decf) fixed the fanout and passed setup at
@@ -97,7 +98,7 @@ signed off.
 | clock-network power | busy at most 5.5 mW | met, 4.89 mW (`idle_power`; sign-off 4.89 mW) | met, 4.89 mW (`idle_power`) |
 | total power | sign-off's `power_mw` at most 34.5 mW | met, 33.58 mW | met, 33.58 mW |
 | idle power | at most 10% of busy at slow, 15% at every corner | met, 9.85% slow, 9.87% typical, 9.81% fast | met, 9.85%, 9.87%, 9.81% |
-| setup | at least +0.25 ns at slow with OCV | met, +0.318 ns | **missed, +0.121 ns** (ECO margin; +0.256 ns with the fix of 055decf) |
+| setup | at least +0.25 ns at slow with OCV | met, +0.318 ns | **missed, +0.121 ns** (ECO margin 0.1 ns; with 0.3 ns +0.256 ns on r15, +0.153 ns on r17) |
 | hold | met at slow and fast | met, +0.031 ns | met, +0.032 ns |
 | clock pins | slew 150 ps at typical; port registers within 0.5 ns | met, 138 ps and 0.447 ns | met, 139 ps and 0.448 ns |
 | gating | at least 90% | met, 96.5% | met, 96.5% |
@@ -144,7 +145,10 @@ because it shares a net with the 1.3 mm wire to a far-load buffer
 (`runs/release_1.1.rst`, `runs/r17_partial.txt`). Still to do for release
 1.1: that fix, a clean build with its record runs and views, build B (`make
 signoff`, `make release`), `make compare`, and the ECO's `scripts/eco_paths.tcl`
-(not run on r16; r18 did not finish). `signoff/pending` is empty, since no
+(not run on r16). The ECO on r17, run r18, reached +0.153 ns, so the 0.3 ns
+ECO margin alone does not close release 1.1's +0.25 ns; its worst path runs
+from the compare unit's lane counter to lane 7's result-gate enable.
+`signoff/pending` is empty, since no
 build of the current flow commit has had its whole sign-off.
 
 Release 1.0.1 (commit 39f4d8e) closed in runs r13 and r14: every sign-off check of both revisions in the

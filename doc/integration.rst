@@ -67,8 +67,7 @@ at the slow, typical and fast corners, none of its 46 figures differs from
 flat timing by more than 0.1 ps, in r11 and r12 (release 1.0) all 46
 equal flat timing to the picosecond it prints at every corner
 (``runs/release_1.0_checks.txt``), and in r13 and r14 (release 1.0.1) none is
-optimistic by more than 5 ps at any corner (``runs/release_1.0.1_checks.txt``),
-nor in r15 and r16 (``runs/release_1.1_checks.txt``). That holds for ``sg13g2_buf_4`` on the
+optimistic by more than 5 ps at any corner (``runs/release_1.0.1_checks.txt``). That holds for ``sg13g2_buf_4`` on the
 inputs only. With ``sg13g2_buf_1`` instead, the longest clock to output came
 out 48 ps short, and with ``sg13g2_buf_16`` hold was up to 12 ps optimistic
 (r09, fast corner). A top with other drivers on these pins should therefore
@@ -98,9 +97,8 @@ chip's TopMetal2 grid must run horizontally across the block and drop
 TopVia2 onto every strap it crosses. The block uses nothing above TopMetal1.
 Sign-off fed the block over these pins and read a static drop of 0.146%
 (1.58 mV) at the slow corner in runs r13 and r14 (release 1.0.1), 0.142%
-(1.70 mV) at typical in the same runs, 0.140% (1.52 mV) at slow in run r15,
-and 0.139% (1.50 mV) at slow and 0.135% (1.62 mV) at typical in run r11,
-against a limit of 3% per rail.
+(1.70 mV) at typical in the same runs, and 0.139% (1.50 mV) at slow and
+0.135% (1.62 mV) at typical in run r11, against a limit of 3% per rail.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, so the
 top routes nothing across the block below TopMetal2 and reaches the pins
@@ -115,26 +113,22 @@ delays (3.4 ns on pixels, 4.2 ns on results, 7.2 ns each way on AHB) are the
 specification's. The timing models carry the insertion delay in their arcs,
 so the top times its side of each budget from the clock at the block's
 ``clk`` and ``hclk`` pins. Insertion delay at the flip-flops' clock pins, in
-ns, without OCV (``scripts/clock_skew.tcl``, runs r15 and r16 of release
-1.1):
+ns, without OCV (``scripts/clock_skew.tcl``, runs r13 and r14):
 
 ======== ======= ======================= =======================
-corner   clock   r15 min / mean / max    r16 min / mean / max
+corner   clock   r13 min / mean / max    r14 min / mean / max
 ======== ======= ======================= =======================
-slow     clk     1.439 / 3.647 / 4.330   1.438 / 3.649 / 4.329
-slow     hclk    0.786 / 1.281 / 1.371   0.786 / 1.281 / 1.371
-typical  clk     0.877 / 2.240 / 2.671   0.877 / 2.241 / 2.670
-typical  hclk    0.498 / 0.811 / 0.871   0.499 / 0.811 / 0.871
-fast     clk     0.554 / 1.446 / 1.729   0.554 / 1.446 / 1.729
-fast     hclk    0.332 / 0.542 / 0.591   0.332 / 0.542 / 0.591
+slow     clk     2.131 / 4.036 / 4.581   2.131 / 4.041 / 4.596
+slow     hclk    1.201 / 1.360 / 1.420   1.201 / 1.361 / 1.420
+typical  clk     1.308 / 2.516 / 2.884   1.308 / 2.519 / 2.885
+typical  hclk    0.753 / 0.852 / 0.891   0.753 / 0.853 / 0.892
+fast     clk     0.855 / 1.677 / 1.948   0.855 / 1.679 / 1.948
+fast     hclk    0.504 / 0.570 / 0.600   0.504 / 0.570 / 0.601
 ======== ======= ======================= =======================
 
-The earliest clk registers are free-running ones that sit on no port path
-(the host's request flags and the channel registers beside the coefficient
-macros), which the clock tree leaves early to save idle power. The port
-registers lie near the mean, within sign-off's limit in both revisions.
-Release 1.0.1's tree (r13) had its means 0.39 ns (slow) to 0.23 ns (fast)
-later on ``clk``.
+The earliest clk registers are the crossing's synchronizers and the channel
+registers beside the coefficient macros. The port registers lie near the mean,
+within sign-off's limit in both revisions.
 
 Resets and scan
 ---------------
@@ -205,29 +199,33 @@ have nearly a full cycle. The workload's cycle-stamped result trace
 (``tests/cases/workload/trace.txt``) fixes this schedule, and the ECO revision
 keeps it cycle for cycle.
 
-In runs r15 and r16 (the first build of release 1.1) the loop's ends have
-these worst setup slacks at the slow corner with OCV
-(``scripts/loop_slack.tcl``, extraction scaled as sign-off scales it;
-``runs/release_1.1_checks.txt``):
+In runs r13 and r14 (release 1.0.1) the loop's ends have these worst setup
+slacks at the slow corner with OCV (``scripts/loop_slack.tcl``, extraction
+scaled as sign-off scales it, with the Liberty files that the flow and
+sign-off read; ``runs/release_1.0.1_checks.txt``):
 
 =========================================== ================ ================
-endpoints                                   r15              r16
+endpoints                                   r13              r14
 =========================================== ================ ================
-C0 and C1 enables and address (12 flops)    +1.090 ns        +0.818 ns
-C2 and C3 enables and address (12 flops)    +0.945 ns        +0.673 ns
-C4 enable and address (11 flops)            +0.399 ns        +0.121 ns
-first broadcast stage (33 flops)            +3.356 ns        +3.356 ns
-root gate enable, lanes                     +7.195 ns        +7.166 ns
-root gate enable, norm slices               +6.418 ns        +6.380 ns
-root gate enable, coefficient capture       +6.923 ns        +6.900 ns
+C0 and C1 enables and address (12 flops)    +0.376 ns        +0.360 ns
+C2 and C3 enables and address (12 flops)    +1.793 ns        +1.681 ns
+C4 enable and address (11 flops)            +1.321 ns        +1.196 ns
+first broadcast stage (33 flops)            +2.420 ns        +2.427 ns
+root gate enable, lanes                     +6.217 ns        +6.216 ns
+root gate enable, norm slices               +6.834 ns        +6.864 ns
+root gate enable, coefficient capture       +6.773 ns        +6.773 ns
 =========================================== ================ ================
 
-The root gates are clocked at 2.28 ns (lanes, norm) and 1.43 ns (coef),
-1.4 to 2.4 ns ahead of the flip-flops' mean of 3.83 ns. The closest end is
-now channel C's address below C4, reached from the lanes' ``result_valid``
-through the start decision, which the ECO lengthens. r16's +0.121 ns is the
-ECO revision's worst path in sign-off too, short of release 1.1's +0.25 ns;
-the ECO's repair rounds keep 0.3 ns of margin from commit 055decf. In release
-1.0.1 (r13, r14) the closest end was channel A's address at +0.376 and
-+0.360 ns. The bench's ``workload`` run compares every result with the
-cycle-stamped trace in both revisions (sign-off's bench check on r15 and r16).
+Sign-off's own analysis of the same databases gives +0.376 ns (r13) and
++0.360 ns (r14) at the closest end, ``u_coef_mem/channel_a_address[8]``, the
+script's figures to the picosecond (record runs of release 1.0.1). Release 1.0's table
+(+0.185 ns there in r11, against sign-off's +0.307 ns) came from the kit's
+later standard-cell revision, which the script read then; on r11's database
+with the flow's files the script gives +0.307 ns.
+
+The root gates are clocked at 2.41 ns (lanes, norm) and 2.03 ns (coef),
+1.8 to 2.2 ns ahead of the flip-flops' mean of 4.24 ns (derated), which is
+why their enables have most of a cycle (r13 and r14 alike). The closest end is channel A's address
+beside C0 and C1, the macros farthest from the sequencer. The bench's
+``workload`` run compares every result with the cycle-stamped trace in both
+revisions (sign-off's bench check on r11 and r12).

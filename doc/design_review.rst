@@ -112,19 +112,19 @@ faults it found are outside the RTL.
 == ========================================================= ======== ============================================================= ==========================
 #  failing case                                              severity fix                                                           covered by
 == ========================================================= ======== ============================================================= ==========================
-21 Line of 9 pixels, then one of 7: the interface still      oderate  `eco/doc.patch`` gives the ECO revision's interface and       O runs partial, disable nd
-   m predicts 2 groups and pixel 9 in lane 1, the ECO gives  ` s      EC pec text, applied with the other patches.                  eco_lines
-   3 groups and pixel 9 in lane 0. The ECO revision had no            a
+21 Line of 9 pixels, then one of 7: the interface still      moderate ``eco/doc.patch`` gives the ECO revision's interface and spec ECO runs partial, disable
+   predicts 2 groups and pixel 9 in lane 1, the ECO gives 3           text, applied with the other patches.                         and eco_lines
+   groups and pixel 9 in lane 0. The ECO revision had no
    interface document.
-22 The ECO bench had 14 runs and one run of 130 s, against   oderate  hort lines and disable after a partial line are folded        O bench within the sign-
-   m the bench limits of twelve runs.                        S        EC into the partial and disable runs; eco_lines runs only in  off's limits
-                                                                      ``make eco-bench``.
-23 In the ECO revision the lane counter is 0 at every line   inor     ept: removing about 40 flip-flops from the routed chains      isted in README
-   m boundary, so the drop of a partial half, its filler     K c      l osts more ECO cells and moves than the limits allow.
-   word and the DROPPED count can no longer occur.                    DROPPED reads 0 in the ECO revision.
-24 A line of 8k+1 pixels takes k+1 group times, so a line    inor     he ECO spec text gives the line time, ceil(n/8) groups of     co_lines
-   m of 9 pixels runs at 54,000 pixels/s. Every line of up   T 9      e ,792 cycles, and the 90 lines/s bound (93.75 at worst).
-   to 1,024 pixels still meets 90 lines/s.
+22 The ECO bench had 14 runs and one run of 130 s, against   moderate Short lines and disable after a partial line are folded into  ECO bench within the sign-
+   the bench limits of twelve runs.                                   the partial and disable runs; eco_lines runs only in ``make   off's limits
+                                                                      eco-bench``.
+23 In the ECO revision the lane counter is 0 at every line   minor    Kept: removing about 40 flip-flops from the routed chains     listed in README
+   boundary, so the drop of a partial half, its filler word           costs more ECO cells and moves than the limits allow. DROPPED
+   and the DROPPED count can no longer occur.                         reads 0 in the ECO revision.
+24 A line of 8k+1 pixels takes k+1 group times, so a line of minor    The ECO spec text gives the line time, ceil(n/8) groups of    eco_lines
+   9 pixels runs at 54,000 pixels/s. Every line of up to              9,792 cycles, and the 90 lines/s bound (93.75 at worst).
+   1,024 pixels still meets 90 lines/s.
 == ========================================================= ======== ============================================================= ==========================
 
 The clock tree of release 1.1 (``buf_4`` leaves and repeaters, delay cells
@@ -135,7 +135,9 @@ one session a corner. It worked the port registers' spread, hold out of the
 early free-running registers and setup into them, the macros' read paths, the
 sequencer loop, scan shift, clock-pin slew and the idle power. The loop's
 closest end had +0.484 ns, the coefficient reads +2.50 ns and the clock pins
-132 ps at the typical corner, with no other miss than those below.
+132 ps at the typical corner, with no other miss than those below. That tree
+did not reach sign-off and is not in the current flow, which builds release
+1.0.1's tree. Its flow stands at commit 016b8df, with runs r15 to r18.
 
 == ========================================================= ======== ============================================================= ==========================
 #  failing case                                              severity fix                                                           covered by
@@ -145,19 +147,60 @@ closest end had +0.484 ns, the coefficient reads +2.50 ns and the clock pins
    free-running register, it arrived 0.511 ns before                  resets (commit 0a5e3b8). Trial S: 0.243 ns at worst.
    ``hclk``'s mean (limit 0.5 ns), and the post-route step
    delays ``clk`` port registers only.
-26 Seven ``clk`` port registers stayed 1.26 to 1.41 ns       inor     he specification's text is corrected. Its idle figure is      `idle_power`` on the outed
-   m early after the clock step, one delay cell each. The    T t      ` aken on the routed database, after the post-route cells.    r15 database
-   post-route step chains cells for them, some ahead of               r
-   free-running registers, which the 9.10% idle figure of
-   the clock step leaves out.
-27 The second delay pass stopped at the first pass's cells,  inor     oth passes walk through delay cells (commit 0a5e3b8). Trial   rial S of run r15
-   m so no gate or clock pin got a second cell: 925 gated    B S 8    t : 11 ``clk`` port registers beyond 0.5 ns instead of 21, 08
+26 Seven ``clk`` port registers stayed 1.26 to 1.41 ns early minor    The specification's text is corrected. Its idle figure is     ``idle_power`` on the
+   after the clock step, one delay cell each. The post-route          taken on the routed database, after the post-route cells.     routed r15 database
+   step chains cells for them, some ahead of free-running
+   registers, which the 9.10% idle figure of the clock step
+   leaves out.
+27 The second delay pass stopped at the first pass's cells,  minor    Both passes walk through delay cells (commit 0a5e3b8). Trial  trial S of run r15
+   so no gate or clock pin got a second cell: 925 gated               S: 11 ``clk`` port registers beyond 0.5 ns instead of 21, 808
    registers stayed more than 0.25 ns early.                          hold buffers instead of 837.
-28 Read fresh on the clock-step database, the SDC gives      inor     he post-route step reads the SDC again and repairs hold       ign-off ``slack`` on 5 and
-   m hold misses at ``m_axis_tdata[16]`` (-78 ps) and setup  T a      s nd setup on the extracted layout, as it did for r13.        r16
-   misses from ``m_axis_tready`` (-136 ps): the output                r1
-   stage's registers sit 0.53 ns early.
-29 The plan put the root buffer near the clock pin. The pins minor n  The plan's table and text give the wire to the roots; the     ``clock_tree_levels`` on
-   drive 976 um (``clk``) and 1,374 um (``hclk``) of wire to          clock pins' slew stays within its limit without a on-default  r15
+28 Read fresh on the clock-step database, the SDC gives hold minor    The post-route step reads the SDC again and repairs hold and  sign-off ``slack`` on r15
+   misses at ``m_axis_tdata[16]`` (-78 ps) and setup misses           setup on the extracted layout, as it did for r13.             and r16
+   from ``m_axis_tready`` (-136 ps): the output stage's
+   registers sit 0.53 ns early.
+29 The plan put the root buffer near the clock pin. The pins minor    The plan's table and text give the wire to the roots, and the ``clock_tree_levels`` on
+   drive 976 um (``clk``) and 1,374 um (``hclk``) of wire to          clock pins' slew stays within its limit without a non-default r15
    roots at the centre of their sinks.                                rule.
+== ========================================================= ======== ============================================================= ==========================
+
+Core reset
+----------
+
+The mend of the core reset was reviewed from the requirements and the change
+alone. In the change the crossing's FIFO, pointers and command register
+follow ``hresetn`` alone and keep posted writes through ``rst_n``, the core's
+registers enter reset at the clk edge after ``rst_n`` falls while the stream
+ports and the crossing's ``core_ready`` drop at once, and the flip-flops that
+drive the mean and coefficient macros' enables, writes and addresses lose
+their asynchronous clear. The review ran its own bench in Icarus with the
+kit's SRAM models and a monitor on those macro pins: ``rst_n`` swept in
+0.4 ns steps over 140 ns at three hclk phases during MEAN and COEF bursts,
+500 random mixed read and write runs with resets of 128 to 400 ns, each reset
+alone, both together or within 250 ns of each other, one during the other's
+drain, back-to-back pulses, power-on in four states, and the AHB port's
+timing after each reset. With the two fixes below, about 4,000 runs showed no
+lost, doubled or reordered write, no stale read answer and no macro pin
+changing between clk edges, and the port accepted again 6 to 9 hclk cycles
+after ``rst_n`` rose (10 at most by hand, with four FIFO entries and a held
+command) and 6 after ``hresetn``.
+
+== ========================================================= ======== ============================================================= ==========================
+#  failing case                                              severity fix                                                           covered by
+== ========================================================= ======== ============================================================= ==========================
+30 MEAN writes back to back, ``rst_n`` falls: the write      serious  A write's data phase pushes it whatever the link state, since reset_core (table writes
+   whose address phase was accepted at the edge where the             its room was checked at its address phase, and ``ahb_ready``  at random ``rst_n``
+   AHB side saw the core in reset ends with OKAY at the               stays up for the cycle of that push, so the clk side still    phases)
+   third hclk edge but was never pushed, because the AHB              sees the final pointer before ``ahb_ready`` falls.
+   side pushed only while the link was up. 480 of 483 swept
+   runs lost one write.
+31 COEF low half, then high half, with ``rst_n`` falling so  serious  The staging register is cleared at the first clk edge of the  not covered: read-back
+   that the high half is taken at the last clk edge before            reset, through its clock gate, instead of at the reset's      cannot tell it from a
+   the core reset: the reset cleared the staging register at          assertion.                                                    high half held in the
+   its assertion, and the word was written with a zero low                                                                          crossing (tb/README.rst)
+   half, neither old nor new. 131 of 753 swept runs.
+32 The interface said that every write ending with OKAY      minor    The interface names the exception.                            none (document change)
+   takes effect, while ``hresetn`` drops the commands that
+   the core has not taken. 61 of 150 ``hresetn`` runs
+   dropped such a write.
 == ========================================================= ======== ============================================================= ==========================

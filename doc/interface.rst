@@ -194,26 +194,40 @@ rst_n    8 hclk periods (128 ns)    core domain cleared: registers, counters, in
                                     groups, results. Stream ports hold TREADY and TVALID low.
                                     The AHB side sees the core in reset within three hclk
                                     cycles: from then on a waiting read and every new transfer
-                                    end with ERROR, and posted writes still in the crossing are
-                                    lost. Memory contents are kept.
+                                    end with ERROR. Writes that ended with OKAY and are still
+                                    in the crossing take effect after the reset. Memory
+                                    contents are kept.
 hresetn  8 hclk periods (128 ns)    AHB domain cleared, HREADYOUT high and HRESP OKAY during
-                                    reset. The core side of the crossing is cleared within three
-                                    clk cycles, after the command in progress has finished. Its
-                                    read return is dropped. The datapath, the registers and the
-                                    streams keep running.
+                                    reset. At the next clk edge the crossing drops the
+                                    commands that the registers have not taken. A read already
+                                    taken finishes, and its return is dropped. The datapath,
+                                    the registers and the streams keep running.
 both     8 hclk periods (128 ns)    both of the above
 ======== ========================== ============================================================
 
 Each reset is released through a two-stage synchronizer, so its domain leaves
-reset on the second rising edge of its clock after the pin rises. The AHB
-master must keep HTRANS at IDLE until then, as the system reset controller
-does for every AHB slave. The first AHB transfer after ``hresetn`` is accepted
-once the crossing is ready again, at most eight hclk cycles after the pin
-rises. Until then, and whenever the core is in reset, transfers end with
-ERROR. After ``rst_n`` falls, OKAY can still be given up to the third hclk edge,
-and a read waiting for its data ends with ERROR by the fifth. After ``rst_n``
-rises, the AHB port accepts transfers again within twelve hclk cycles and
-``s_axis_tready`` rises within eight clk cycles.
+reset on the second rising edge of its clock after the pin rises. When
+``rst_n`` falls, TREADY, TVALID and the AHB side's view of the core drop at
+once, and the rest of the core enters reset at the next rising clk edge. So a
+MEAN or COEF write that the registers took before that edge still completes,
+and the memories' enable, write and address pins change only at clk edges.
+
+The AHB master must keep HTRANS at IDLE until its domain leaves reset, as the
+system reset controller does for every AHB slave. The first AHB transfer after
+``hresetn`` is accepted once the crossing is ready again, at most eight hclk
+cycles after the pin rises. Until then, and whenever the core is in reset,
+transfers end with ERROR. After ``rst_n`` falls, OKAY can still be given up to
+the third hclk edge, and a read waiting for its data ends with ERROR by the
+fifth.
+
+Every write that ends with OKAY takes effect, unless ``hresetn`` falls before
+the core has taken it. One that the core took before
+``rst_n`` fell behaves as any write followed by the reset: a table word keeps
+it, while a register or the COEF staging register is then cleared. One that
+the core had not taken waits in the crossing, and the core takes it, in issue
+order, as soon as it leaves reset and before the AHB port accepts new
+transfers. After ``rst_n`` rises, the AHB port accepts transfers again within
+twelve hclk cycles, and ``s_axis_tready`` rises within eight clk cycles.
 
 After ``rst_n`` the input stage cannot know where the stream stands, so it
 accepts and drops beats up to and including the next TLAST, and is enabled

@@ -202,73 +202,21 @@ flops.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the south edge (x = 839 um), and the sequencer with the
-three root gates sits at the west end of channel B, about 930 um away. Of the
-217 sinks that ``clk`` drives directly (160 flip-flops, 35 gates and 22 macro
-clock pins), 97 lie within 300 um of the root gates, so the free-running tree
-reaches that corner in any case. The root gates therefore stay beside the
-sequencer, at the centre of their loads. Moved to the clock pin they would
-save no free-running wire, each of the three gated trees would gain a 930 um
-trunk, and they would be clocked about 1.5 ns earlier, together with the
-lanes and capture registers whose macro read paths use that lateness.
-
-The tree has these levels. Each gate's output net gets a tree of its own,
-built by the tree builder from the gate's loads.
-
-===================== ========================================= =============== ======================
-level                 cells                                     drive           sinks
-===================== ========================================= =============== ======================
-root                  one buffer at the centre of the sinks     ``buf_8``       the trunk
-free-running trunk    branch buffers, repeaters at 400 um       ``buf_8``,      2 to 4
-                                                                ``buf_4``
-free-running leaves   clusters within 80 um                     ``buf_4``       8 at most
-gates                 118 ``sg13g2_slgcp_1`` (41 on the         (gate)          one tree root
-                      free-running tree)
-gated root            one buffer at each gate's output          ``buf_8``       the gate's trunk
-gated branches        branch buffers, repeaters at 400 um       ``buf_8``,      2 to 4
-                                                                ``buf_4``
-gated leaves          clusters within 80 um                     ``buf_4``       8 at most, 4.9 mean
-===================== ========================================= =============== ======================
-
-A leaf takes at most eight sinks, the kit's fanout limit. Every leaf is a
-``buf_4``: the builder gives its last level the root buffer, and the clock
-step replaces each such ``buf_8`` whose loads are eight flip-flops or fewer.
-A load farther than 200 um from its driver gets a ``buf_4`` of its own.
-Where the builder joins short branches straight to a root and leaves it
-with more than eight loads, the clock step halves the loads along their
-longer span until each group has eight or fewer, under a ``buf_8`` of its
-own (16 such buffers on r13's placement). The
-builder adds no dummy loads (it put 419 inverters without outputs on r13's
-tree). The root buffers sit at the centre of their sinks, so the pins drive
-976 um (``clk``) and 1,374 um (``hclk``) of wire to them, and a branch runs
-up to 400 um between repeaters. Trunks route on Metal2 to Metal5 like signal
-nets, without a non-default rule. A wider or spaced rule would take tracks
-from the coefficient channels, which overflowed in run r02, and the clock
-pins' slew is 132 ps at the typical corner without one (limit 150 ps,
-trial R).
-
-The tree is built without insertion-delay balancing. Balanced by the
-builder, it put 300 buffers ahead of the gates, and the idle block took
-16.5% of the busy power (trial C of run r15). Instead the gates are clocked
-early and the deep gated trees set the mean register arrival. Leaves that
-arrive more than 0.25 ns before the mean get a delay cell
-(``sg13g2_dlygate4sd3_1``, about 0.6 ns at the slow corner, or
-``sg13g2_dlygate4sd1_1`` below a 0.5 ns deficit) in each of two passes.
-An early gate's cell goes behind it, at its output, so that the cell stops
-with the gate. A free-running register gets one only on a port path (the
-scan chains' ends included), whose arrival must stay within 0.5 ns of the
-mean. The other free-running registers stay early, because delay cells ahead
-of them ran while the block idled (86 cells, 0.35 mW, trial I). Their skew
-is paid in hold buffers on data paths, 808 against r13's 741 after the clock
-step (trial S). Two cells do not cover the deepest deficits: 11 ``clk`` port
-registers are still up to 0.86 ns early after the clock step, and the
-post-route repair chains delay cells ahead of each ``clk`` port register
-that is more than 0.3 ns early, sized to its deficit.
-
-The macros' read paths use the skew that is left. The macros hang on the
-free-running leaves, and the registers that capture their read data sit
-behind the root gates, later by about the depth of a gated tree. The
-coefficient macros' 6.42 ns clock-to-output needs that at the slow corner.
+The tree is built of ``sg13g2_buf_8`` with at most eight sinks a leaf, the
+kit's fanout limit, and a buffer every 100 um. It is built without
+insertion-delay balancing, so the root gates and local gates are clocked early
+and their subtrees, which span the die for the lanes and norm slices, set the
+mean register arrival (about 3.9 ns at the slow corner after placement). A
+stock balanced tree needed about 150 always-running delay buffers to bring the
+free-running registers to that arrival, which kept the idle block above its
+power limit. Instead the flow puts delay cells (``sg13g2_dlygate4sd3_1``,
+about 0.6 ns at the slow corner, or ``sg13g2_dlygate4sd1_1`` for a deficit
+under 0.5 ns) ahead of every leaf or sink that would arrive more than 0.25 ns
+early, one cell in each of two passes, and a buffer for every clock load
+farther than 200 um from its tree driver. In run r09 the tree has 591 delay
+cells, 443 of them behind the clock gates. The other 148 sit ahead of local
+gates and free-running registers and run while the block idles, which costs
+0.65 mW of the 3.36 mW idle standard-cell power at the slow corner.
 
 Memories
 --------
@@ -308,13 +256,25 @@ clk     clk     8.51 ns (117.5 MHz)          everything but the AHB side
 hclk    hclk    16.0 ns (62.5 MHz), async    AHB slave, write side of the crossing
 ======= ======= ============================ =========================================
 
-``rst_n`` resets the core domain and ``hresetn`` the AHB domain. Each is
-asserted asynchronously in its own domain and released through a two-stage
-synchronizer. Neither reset touches the other domain's flip-flops directly:
-each domain learns of the other's reset through a two-stage synchronizer and
-clears its side of the crossing synchronously. This keeps every flip-flop of
-a running domain changing on its own clock edge. The lengths and the
-behaviour at the ports are in ``interface.rst``.
+``rst_n`` resets the core domain and ``hresetn`` the AHB domain, and each is
+released through a two-stage synchronizer (``reset_sync``). The AHB side is
+cleared as soon as ``hresetn`` falls. In the core, only the stream ports'
+TREADY and TVALID and the crossing's ``core_ready`` flag drop as soon as
+``rst_n`` falls, and every other core flip-flop enters reset at the next rising
+clk edge. The flip-flops that drive the enables, writes and addresses of the
+mean and coefficient macros have a synchronous clear or no reset, so a table
+write that the registers took before that edge reaches its macro at the next
+one, and no pin of a macro whose contents are kept changes between clk edges.
+
+The crossing's FIFO, its pointers and its command register follow the AHB
+reset alone, released on clk by a third synchronizer, so the posted writes
+that they hold outlast a core reset. Once the core leaves reset, the crossing
+hands those writes to the registers in order, drops a read that was waiting
+(the AHB side has already ended it with ERROR), and only then raises
+``core_ready`` again. Neither reset touches the other domain's flip-flops
+directly: each domain learns of the other's reset through a two-stage
+synchronizer and clears its side of the crossing at its own clock edges. The
+lengths and the behaviour at the ports are in ``interface.rst``.
 
 ======== ======================= ======================== ======================
 mode     SDC                     clocks                   case analysis

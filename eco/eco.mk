@@ -39,9 +39,9 @@ eco-bench: eco-rtl
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(ECO_JOBS) \
 	  --top-module asd_tb -Mdir $(ECO_BENCH)/obj -o bench \
-	  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x16_c2_bm_bist.v \
-	    RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-	    RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+	  tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.v tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
 	  $(ECO_ROOT)/scripts/clock_gate_model.v \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 	  tb/asd_tb.sv > $(ECO_BENCH)/build.log 2>&1 \

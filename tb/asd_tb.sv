@@ -1071,6 +1071,209 @@ module asd_tb;
     check_counters();
   endtask
 
+  // Table writes across rst_n
+
+  localparam int BURST_RESETS = 40;
+  localparam int BURST_MEAN_WORDS = 12;
+  localparam int BURST_COEF_WORDS = 6;
+  localparam int BURST_WORDS = 12;
+
+  int      burst_okay_before = 0;
+  int      burst_okay_after = 0;
+  int      burst_okay_last_edge = 0;
+  int      burst_errors = 0;
+  realtime burst_hclk_phase [2] = '{HCLK_PERIOD_NS, 0.0};
+  realtime burst_clk_phase [2] = '{HCLK_PERIOD_NS, 0.0};
+
+  // Shared with the process that drops rst_n
+  int unsigned burst_first_id = 0;
+  realtime     burst_fall_delay = 0.0;
+  longint      burst_fall_cycle = 0;
+  realtime     burst_fall_time = 0.0;
+
+  // The burst starts at a rising hclk edge, and clk first rises half a period after time zero.
+  function automatic real phase_after(real time_ns, real first_rise_ns, real period_ns);
+    real offset;
+    offset = time_ns - first_rise_ns;
+    return offset - period_ns * $floor(offset / period_ns);
+  endfunction
+
+  // Edges are counted from rst_n falling: edge 1 is the first rising hclk edge after it.
+  function automatic int burst_edge(int unsigned id, longint fall_cycle);
+    return int'(ahb_done_cycle[id % AHB_LOG] - fall_cycle) + 1;
+  endfunction
+
+  function automatic string burst_response(int unsigned id, longint fall_cycle);
+    int edge_number;
+    edge_number = burst_edge(id, fall_cycle);
+    if (ahb_done_response[id % AHB_LOG] != RESP_OKAY)
+      return $sformatf("ERROR at hclk edge %0d after rst_n fell", edge_number);
+    if (edge_number > 0) return $sformatf("OKAY at hclk edge %0d after rst_n fell", edge_number);
+    return $sformatf("OKAY %0d hclk edges before rst_n fell", 1 - edge_number);
+  endfunction
+
+  // Old values are loaded first. New values follow as zero-wait writes, one a cycle, and rst_n falls for
+  // RESET_NS somewhere after the second of them. An OKAY write must land, before the reset or after it, and an
+  // ERROR write must not. A COEF word is written low half first, so the reset may clear the staged low half
+  // between the two: each landing point among the writes is tried, and one must give every word read back.
+  task automatic reset_in_table_burst(bit coef);
+    int          count;
+    int          length;
+    int          word [BURST_WORDS];
+    logic [63:0] old_value [BURST_WORDS];
+    logic [63:0] new_value [BURST_WORDS];
+    logic [63:0] readback [BURST_WORDS];
+    logic [63:0] landed [BURST_WORDS];
+    logic [63:0] closest [BURST_WORDS];
+    logic [15:0] address [2 * BURST_WORDS];
+    logic [31:0] data [2 * BURST_WORDS];
+    int unsigned id [2 * BURST_WORDS];
+    int          resets;
+    int          cycles;
+    int          misses;
+    int          fewest;
+    int          okay_after;
+    int          last_edge;
+    longint      fall_cycle;
+    realtime     hclk_phase;
+    realtime     clk_phase;
+    logic [31:0] staged;
+    logic [31:0] value;
+    string       table_name;
+
+    count = coef ? BURST_COEF_WORDS : BURST_MEAN_WORDS;
+    length = coef ? 2 * count : count;
+    table_name = coef ? "COEF" : "MEAN";
+
+    // Distinct words
+    for (int index = 0; index < count; index++) begin
+      bit fresh;
+      fresh = 1'b0;
+      while (!fresh) begin
+        word[index] = random_range(0, (coef ? COEF_WORDS : MEAN_WORDS) - 1);
+        fresh = 1'b1;
+        for (int other = 0; other < index; other++) if (word[other] == word[index]) fresh = 1'b0;
+      end
+      old_value[index] = {random_word(), random_word()};
+      new_value[index] = {random_word(), random_word()};
+      if (!coef) begin
+        old_value[index] = {48'h0, old_value[index][15:0]};
+        new_value[index] = {48'h0, new_value[index][15:0]};
+      end
+    end
+
+    for (int index = 0; index < count; index++) begin
+      if (coef) begin
+        address[2 * index] = ADDR_COEF + 16'(8 * word[index]);
+        address[2 * index + 1] = ADDR_COEF + 16'(8 * word[index] + 4);
+        data[2 * index] = new_value[index][31:0];
+        data[2 * index + 1] = new_value[index][63:32];
+      end else begin
+        address[index] = ADDR_MEAN + 16'(4 * word[index]);
+        data[index] = new_value[index][31:0];
+      end
+    end
+
+    // Old values, landed once the read returns
+    for (int index = 0; index < count; index++) begin
+      if (coef) begin
+        coef_write(word[index], 1'b0, old_value[index][31:0]);
+        coef_write(word[index], 1'b1, old_value[index][63:32]);
+      end else begin
+        write_reg(address[index], old_value[index][31:0]);
+      end
+    end
+    check_reg(address[length - 1], coef ? old_value[count - 1][63:32] : old_value[count - 1][31:0]);
+    staged = old_value[count - 1][31:0];
+
+    // Burst and reset
+    resets = resets_applied;
+    for (int index = 0; index < length; index++)
+      ahb_post(1'b1, address[index], data[index], RESP_ANY, '0, '0, 3'd2, 1'b1, id[index]);
+    burst_first_id = id[0];
+    burst_fall_delay = real'(random_range(2000, 1000 * (length - 4))) * HCLK_PERIOD_NS / 1000.0;
+    fork
+      begin
+        wait (ahb_accepted > burst_first_id);
+        #(burst_fall_delay);
+        burst_fall_cycle = hclk_cycle;
+        burst_fall_time = $realtime;
+        apply_reset(1'b1, 1'b0);
+      end
+    join_none
+    wait (resets_applied > resets);
+    fall_cycle = burst_fall_cycle;
+    hclk_phase = phase_after(burst_fall_delay, 0.0, HCLK_PERIOD_NS);
+    clk_phase = phase_after(burst_fall_time, clk_period_ns / 2.0, clk_period_ns);
+    first_access(1'b0, ADDR_CONFIG, '0, 12, value, cycles);
+
+    for (int index = 0; index < count; index++) begin
+      if (coef) begin
+        read_reg(address[2 * index], value);
+        readback[index][31:0] = value;
+        read_reg(address[2 * index + 1], value);
+        readback[index][63:32] = value;
+      end else begin
+        read_reg(address[index], value);
+        readback[index] = {32'h0, value};
+      end
+    end
+
+    // Landing points: the reset takes effect before transfer number cut, or after all of them
+    fewest = count + 1;
+    for (int cut = 0; cut <= length; cut++) begin
+      logic [31:0] staging;
+      staging = staged;
+      for (int index = 0; index < count; index++) landed[index] = old_value[index];
+      for (int index = 0; index < length; index++) begin
+        if (index == cut) staging = '0;
+        if (ahb_done_response[id[index] % AHB_LOG] != RESP_OKAY) continue;
+        if (!coef) landed[index] = {32'h0, data[index]};
+        else if (index % 2 == 0) staging = data[index];
+        else landed[index / 2] = {data[index], staging};
+      end
+      misses = 0;
+      for (int index = 0; index < count; index++) if (readback[index] !== landed[index]) misses++;
+      if (misses < fewest) begin
+        fewest = misses;
+        closest = landed;
+      end
+    end
+
+    for (int index = 0; index < count && fewest > 0; index++) begin
+      if (readback[index] === closest[index]) continue;
+      if (coef)
+        fail($sformatf("COEF word %0d read %h after rst_n, expected %h (old %h, new %h, low half %s, high half %s)",
+                       word[index], readback[index], closest[index], old_value[index], new_value[index],
+                       burst_response(id[2 * index], fall_cycle), burst_response(id[2 * index + 1], fall_cycle)));
+      else
+        fail($sformatf("MEAN word %0d read %h after rst_n, expected %h (old %h, new %h, write %s)", word[index],
+                       readback[index][31:0], closest[index][31:0], old_value[index][15:0], new_value[index][15:0],
+                       burst_response(id[index], fall_cycle)));
+      return;
+    end
+
+    // Record of the phases and responses around the fall
+    okay_after = 0;
+    last_edge = 0;
+    for (int index = 0; index < length; index++) begin
+      if (ahb_done_response[id[index] % AHB_LOG] != RESP_OKAY) burst_errors++;
+      else if (burst_edge(id[index], fall_cycle) <= 0) burst_okay_before++;
+      else if (burst_edge(id[index], fall_cycle) <= 3) begin
+        okay_after++;
+        last_edge = burst_edge(id[index], fall_cycle);
+      end
+    end
+    burst_okay_after += okay_after;
+    if (last_edge > burst_okay_last_edge) burst_okay_last_edge = last_edge;
+    if (hclk_phase < burst_hclk_phase[0]) burst_hclk_phase[0] = hclk_phase;
+    if (hclk_phase > burst_hclk_phase[1]) burst_hclk_phase[1] = hclk_phase;
+    if (clk_phase < burst_clk_phase[0]) burst_clk_phase[0] = clk_phase;
+    if (clk_phase > burst_clk_phase[1]) burst_clk_phase[1] = clk_phase;
+    $display("rst_n in a %s burst %0.3f ns after hclk and %0.3f ns after clk rose: %0d OKAY within 3 hclk edges",
+             table_name, hclk_phase, clk_phase, okay_after);
+  endtask
+
   task automatic test_reset_core();
     longint      release_cycle;
     int          line;
@@ -1146,9 +1349,20 @@ module asd_tb;
       ahb_sync();
       wait (rst_n);
       first_access(1'b0, ADDR_THRESHOLD, '0, 12, value, cycles);
-      if (value !== 32'h0) fail($sformatf("THRESHOLD read %h after rst_n", value));
+
+      // The write ended with OKAY, so it landed either before the reset cleared THRESHOLD or after it
+      if (value !== 32'h0 && value !== pattern)
+        fail($sformatf("THRESHOLD read %h after rst_n, expected 0 or %h", value, pattern));
       check_status(STATUS_IDLE, '1);
     end
+
+    // rst_n in the middle of table write bursts
+    for (int trial = 0; trial < BURST_RESETS; trial++) reset_in_table_burst(trial % 2 == 1);
+    $display("rst_n in %0d write bursts: %0d writes OKAY before it fell, %0d at hclk edges 1 to %0d after, %0d ERROR",
+             BURST_RESETS, burst_okay_before, burst_okay_after, burst_okay_last_edge, burst_errors);
+    $display("rst_n fell %0.3f to %0.3f ns after hclk rose and %0.3f to %0.3f ns after clk rose", burst_hclk_phase[0],
+             burst_hclk_phase[1], burst_clk_phase[0], burst_clk_phase[1]);
+    check_status(STATUS_IDLE, '1);
   endtask
 
   task automatic test_reset_ahb();

@@ -102,7 +102,9 @@ Writes to read-only registers and fields complete with OKAY and have no
 effect. RW* marks configuration: a write is accepted only while the block is idle.
 At any other time the write is dropped and sets STATUS.ACCESS_DROPPED. A read
 of MEAN or COEF while the block is not idle returns 0 and sets ACCESS_DROPPED
-too. Configuration registers read back at any time.
+too. Configuration registers read back at any time. After clearing ENABLE,
+software waits until STATUS.IDLE reads 1. A configuration write sent earlier
+may be dropped.
 
 A write to a COEF low half only stages its data. A write to a high half writes
 the whole 64-bit word ``w``: the high half from this write and the low half
@@ -166,7 +168,8 @@ read after posted writes          the read returns after every earlier write has
                                   in issue order
 two ports of a pixel buffer       never on one address: the halves alternate, a half is written
                                   only after the group that reads it has released it
-CTRL write while running          taken at once; disable acts at the next line boundary
+CTRL write while running          taken at once; disable acts at the next line boundary, and an
+                                  enable before that boundary cancels it
 W1C of a sticky bit and its       the bit stays set (the new event wins)
 setting event in one cycle
 TREADY low on results             results wait in the result registers and the norm slices' residual copies; a
@@ -230,8 +233,9 @@ transfers. After ``rst_n`` rises, the AHB port accepts transfers again within
 twelve hclk cycles, and ``s_axis_tready`` rises within eight clk cycles.
 
 After ``rst_n`` the input stage cannot know where the stream stands, so it
-accepts and drops beats up to and including the next TLAST, and is enabled
-from the next line on. The output stage holds TVALID low until the first result.
+accepts and drops beats up to and including the next TLAST, and can start from
+the next line on, once CTRL.ENABLE is set. The output stage holds TVALID low
+until the first result.
 
 With ``test_mode`` high the synchronizers are bypassed, and each domain enters
 and leaves reset with its pin, at the same minimum lengths. Before

@@ -55,7 +55,7 @@
  0x001C     RESULTS     RO     result words sent, fillers included
  0x0020     CONFIG      RO     [3:0] LANES
  0x1000     MEAN        RW*    256 words: [15:0] mean of band ``b`` of set ``s`` at 0x1000 + 4(128s + b)
-@@ -117,7 +127,7 @@
+@@ -119,7 +129,7 @@
  ~~~~
  
  STATUS.IDLE is 1 when all of these hold: CTRL.ENABLE is 0, the input stage has
@@ -64,7 +64,7 @@
  running, no residual copy or result is waiting, no filler is pending and the output
  stage is empty. Every pixel accepted before a disable finishes with the
  coefficients and settings it started with.
-@@ -132,14 +142,11 @@
+@@ -134,14 +144,11 @@
  
  When CTRL.ENABLE is cleared, the input stage stops at once if it stands at a
  line boundary. Otherwise it keeps taking the line's pixels normally up to and
@@ -84,7 +84,7 @@
  
  While stopped, the input stage accepts and drops beats (``s_axis_tready`` is
  1), keeping track of line boundaries.
-@@ -151,7 +158,9 @@
+@@ -153,7 +160,9 @@
  STATUS.FRAMING_ERROR. Lines that are dropped (while stopped, or while
  realigning after ``rst_n``) never set it. The incomplete pixel
  keeps its lane slot, its result is a filler word with TLAST, and the next beat
@@ -139,7 +139,17 @@
  
  The sequencer starts a group when the half it runs next is full and every
  lane's result register is free. The group then runs its 9,792 cycles without a
-@@ -168,6 +190,15 @@
+@@ -159,7 +181,8 @@
+ register is free, the two 15-bit fields move into it with the pixel's TLAST,
+ saturation and filler bits. So a group may start while the previous group's
+ residuals are still in the pipeline, and under long backpressure at most two
+-groups' results wait: one in the result registers and one in the copies. None
++groups' results wait, one in the result registers and one in the copies,
++besides up to two results of a partial group in the output stage. None
+ is overwritten, because a group starts only when every result register is
+ free. An assertion in ``asd_norm`` checks that the queue never overflows and
+ that no copy is taken while the previous one is still waiting.
+@@ -168,6 +191,15 @@
  forms the result word and passes it to the output stage. It has a whole group
  time, about 9,800 cycles, to deliver LANES results.
  

@@ -1135,6 +1135,7 @@ module asd_tb;
     int          okay_after;
     int          last_edge;
     longint      fall_cycle;
+    longint      rise_cycle;
     realtime     hclk_phase;
     realtime     clk_phase;
     logic [31:0] staged;
@@ -1202,6 +1203,7 @@ module asd_tb;
       end
     join_none
     wait (resets_applied > resets);
+    rise_cycle = hclk_cycle;
     fall_cycle = burst_fall_cycle;
     hclk_phase = phase_after(burst_fall_delay, 0.0, HCLK_PERIOD_NS);
     clk_phase = phase_after(burst_fall_time, clk_period_ns / 2.0, clk_period_ns);
@@ -1217,6 +1219,16 @@ module asd_tb;
         read_reg(address[index], value);
         readback[index] = {32'h0, value};
       end
+    end
+
+    // The AHB side sees the core in reset by the third hclk edge after rst_n falls, so no later transfer
+    // ends with OKAY while rst_n is low
+    for (int index = 0; index < length; index++) begin
+      if (ahb_done_response[id[index] % AHB_LOG] != RESP_OKAY) continue;
+      if (burst_edge(id[index], fall_cycle) <= 3 || ahb_done_cycle[id[index] % AHB_LOG] > rise_cycle) continue;
+      fail($sformatf("%s write to %h ended with OKAY at hclk edge %0d after rst_n fell, while rst_n was low",
+                     table_name, address[index], burst_edge(id[index], fall_cycle)));
+      return;
     end
 
     // Landing points: the reset takes effect before transfer number cut, or after all of them

@@ -1,4 +1,4 @@
-# asd_top base r15, written by make views (flow/views.tcl)
+# asd_top base r19, written by make views (flow/views.tcl)
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
@@ -14,334 +14,334 @@ create_clock -name hclk -period 16.0000 [get_ports {hclk}]
 set_clock_uncertainty -setup 0.2500 hclk
 set_clock_uncertainty -hold 0.0500 hclk
 set_propagated_clock [get_clocks {hclk}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[0]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[10]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[11]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[12]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[13]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[14]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[14]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[15]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[15]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[1]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[2]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[3]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[4]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[5]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[6]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[7]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[8]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[9]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {haddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hready}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hready}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsel}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsel}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsize[0]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsize[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsize[1]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsize[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsize[2]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hsize[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {htrans[0]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {htrans[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {htrans[1]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {htrans[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[0]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[10]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[11]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[12]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[13]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[14]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[15]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[16]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[17]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[18]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[19]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[1]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[20]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[21]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[22]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[23]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[24]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[25]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[26]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[27]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[28]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[29]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[2]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[30]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[31]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[3]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[4]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[5]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[6]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[7]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[8]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[9]}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwrite}]
-set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {test_mode}]
-set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {test_mode}]
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
-set_input_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[0]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[10]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[11]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[12]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[13]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[14]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[15]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[16]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[17]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[18]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[19]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[1]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[20]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[21]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[22]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[23]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[24]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[25]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[26]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[27]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[28]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[29]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[2]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[30]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[31]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[3]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[4]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[5]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[6]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[7]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[8]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[9]}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hrdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hreadyout}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hreadyout}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hresp}]
-set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {hresp}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_lane[4].u_norm/holding$_DFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_ahb/hrdata[9]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[0]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[10]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[11]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[12]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[13]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[14]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[15]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[1]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[2]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[3]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[4]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[5]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[6]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[7]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[8]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[9]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {haddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hready}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hready}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsel}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsel}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsize[0]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsize[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsize[1]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsize[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsize[2]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hsize[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {htrans[0]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {htrans[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {htrans[1]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {htrans[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[0]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[10]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[11]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[12]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[13]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[14]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[15]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[16]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[17]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[18]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[19]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[1]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[20]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[21]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[22]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[23]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[24]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[25]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[26]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[27]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[28]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[29]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[2]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[30]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[31]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[3]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[4]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[5]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[6]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[7]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[8]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[9]}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwrite}]
+set_input_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {test_mode}]
+set_input_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {test_mode}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {test_mode}]
+set_input_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {test_mode}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[0]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[10]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[11]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[12]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[13]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[14]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[15]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[16]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[17]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[18]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[19]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[1]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[20]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[21]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[22]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[23]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[24]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[25]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[26]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[27]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[28]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[29]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[2]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[30]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[31]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[3]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[4]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[5]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[6]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[7]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[8]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[9]}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hrdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hreadyout}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hreadyout}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hresp}]
+set_output_delay 7.2000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {hresp}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 3.4000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2.1275 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_input/lane[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 4.0000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_cdc/g_entry[1].stored[12]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
     -to [get_clocks {hclk}] 8.5100
@@ -1069,7 +1069,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {g_lane[1].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[1].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[1].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -1503,7 +1503,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {g_lane[2].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[2].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[2].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -1937,7 +1937,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {g_lane[3].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[3].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[3].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -2371,7 +2371,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {g_lane[4].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[4].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[4].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -2805,7 +2805,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {g_lane[5].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[5].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[5].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -3239,7 +3239,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {g_lane[6].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[6].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[6].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -3673,7 +3673,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {g_lane[7].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[7].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[7].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -4211,7 +4211,10 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_bcast/side_read_address[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_bcast/side_read_enable[0]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_bcast/side_read_enable[1]$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/_801_/RESET_B}]\
+           [get_pins {u_cdc/_802_/RESET_B}]\
            [get_pins {u_cdc/ahb_ready$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/ahb_ready_seen$_DFF_PN1_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[11]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[12]$_DFF_P_/RESET_B}]\
@@ -4226,7 +4229,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_cdc/cmd_addr[7]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[8]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[9]$_DFF_P_/RESET_B}]\
-           [get_pins {u_cdc/cmd_valid$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/cmd_held$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[11]$_DFF_P_/RESET_B}]\
@@ -4260,7 +4263,9 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_cdc/cmd_wdata[8]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_write$_DFF_P_/RESET_B}]\
-           [get_pins {u_cdc/core_ready$_DFFE_PN0P_/RESET_B}]\
+           [get_pins {u_cdc/core_live$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/core_ready$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/core_up$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/g_entry[0].stored[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/g_entry[0].stored[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/g_entry[0].stored[11]$_DFF_P_/RESET_B}]\
@@ -4508,8 +4513,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_cdc/u_toggle_sync.data_out$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/u_toggle_sync.stage1$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/write_gray[0]$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_cdc/write_gray[1]$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_cdc/write_gray[2]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_cdc/write_gray_seen[0]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/write_gray_seen[1]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/write_gray_seen[2]$_DFF_PN0_/RESET_B}]\
@@ -4527,9 +4530,9 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_coef_mem/channel_a_address[6]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_a_address[7]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_a_address[8]$_DFFE_PP_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_a_enable[0]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_a_enable[1]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_a_write$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_a_enable[0]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_a_enable[1]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_a_write$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[0]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[1]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[2]$_DFFE_PP_/RESET_B}]\
@@ -4539,9 +4542,9 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_coef_mem/channel_b_address[6]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[7]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[8]$_DFFE_PP_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_b_enable[0]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_b_enable[1]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_b_write$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_b_enable[0]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_b_enable[1]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_b_write$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[0]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[1]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[2]$_DFFE_PP_/RESET_B}]\
@@ -4551,8 +4554,8 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_coef_mem/channel_c_address[6]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[7]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[8]$_DFFE_PP_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_c_enable$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_c_write$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_c_enable$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_c_write$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/coefficient[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/coefficient[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/coefficient[11]$_DFF_P_/RESET_B}]\
@@ -5095,6 +5098,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_compare/word_valid$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_core_reset.stage1$_DFF_PN0_/RESET_B}]\
            [get_pins {u_core_reset.stage2$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_core_reset.stage3$_DFF_P_/RESET_B}]\
            [get_pins {u_input/at_boundary$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/band[0]$_DFFE_PN0N_/RESET_B}]\
            [get_pins {u_input/band[1]$_DFFE_PN0N_/RESET_B}]\
@@ -5154,6 +5158,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_input/line_take$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/mean_rd_addr[6]$_DFF_P_/RESET_B}]\
            [get_pins {u_input/mean_rd_addr[7]$_DFF_P_/RESET_B}]\
+           [get_pins {u_input/mean_rd_en$_DFF_P_/RESET_B}]\
            [get_pins {u_input/pix_fill[0]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_fill[10]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_fill[11]$_DFFE_PN0P_/RESET_B}]\
@@ -5202,6 +5207,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_input/pix_sat[7]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_sat[8]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_sat[9]$_DFFE_PN0P_/RESET_B}]\
+           [get_pins {u_input/ready$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/release_half$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/s_axis_tready$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/stage1_band[0]$_DFF_P_/RESET_B}]\
@@ -5299,6 +5305,9 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_input/write_last$_DFF_P_/RESET_B}]\
            [get_pins {u_input/write_sat$_DFF_P_/RESET_B}]\
            [get_pins {u_input/write_valid$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_link_reset.stage1$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_link_reset.stage2$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_link_reset.stage3$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rdata[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rdata[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rdata[11]$_DFF_P_/RESET_B}]\
@@ -5317,6 +5326,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_mean_mem.host_rdata[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_read$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rvalid$_DFF_P_/RESET_B}]\
+           [get_pins {u_output.head_valid$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_output.m_axis_tdata[0]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_output.m_axis_tdata[10]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_output.m_axis_tdata[11]$_DFFE_PP_/RESET_B}]\
@@ -5389,7 +5399,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_regs/access_dropped$_DFF_PN0_/RESET_B}]\
            [get_pins {u_regs/busy$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_regs/coef_high$_DFF_P_/RESET_B}]\
-           [get_pins {u_regs/coef_host_req$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_host_req$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/coef_host_word[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/coef_host_word[10]$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/coef_host_word[11]$_SDFF_PN0_/RESET_B}]\
@@ -5404,38 +5414,38 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_regs/coef_host_word[9]$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/coef_host_write$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/coef_read$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[0]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[10]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[11]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[12]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[13]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[14]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[15]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[16]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[17]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[18]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[19]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[1]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[20]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[21]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[22]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[23]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[24]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[25]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[26]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[27]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[28]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[29]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[2]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[30]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[31]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[3]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[4]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[5]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[6]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[7]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[8]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[9]$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[0]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[10]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[11]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[12]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[13]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[14]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[15]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[16]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[17]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[18]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[19]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[1]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[20]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[21]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[22]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[23]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[24]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[25]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[26]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[27]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[28]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[29]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[2]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[30]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[31]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[3]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[4]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[5]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[6]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[7]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[8]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[9]$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/dropped_count[0]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_regs/dropped_count[10]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_regs/dropped_count[11]$_DFF_PN0_/RESET_B}]\
@@ -5540,7 +5550,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_regs/host_wdata[8]$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/host_wdata[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/mean_bank$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_regs/mean_host_req$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/mean_host_req$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/res_shift[0]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_regs/res_shift[1]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_regs/res_shift[2]$_DFFE_PN0P_/RESET_B}]\
@@ -6423,7 +6433,7 @@ set_false_path -hold\
            [get_pins {g_lane[1].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[1].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[1].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[1].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -6857,7 +6867,7 @@ set_false_path -hold\
            [get_pins {g_lane[2].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[2].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[2].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[2].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -7291,7 +7301,7 @@ set_false_path -hold\
            [get_pins {g_lane[3].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[3].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[3].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[3].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -7725,7 +7735,7 @@ set_false_path -hold\
            [get_pins {g_lane[4].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[4].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[4].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[4].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -8159,7 +8169,7 @@ set_false_path -hold\
            [get_pins {g_lane[5].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[5].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[5].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[5].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -8593,7 +8603,7 @@ set_false_path -hold\
            [get_pins {g_lane[6].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[6].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[6].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[6].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -9027,7 +9037,7 @@ set_false_path -hold\
            [get_pins {g_lane[7].u_norm/partial[21]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[22]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[23]$_DFF_P_/RESET_B}]\
-           [get_pins {g_lane[7].u_norm/partial[24]$_DFF_P_/RESET_B}]\
+           [get_pins {g_lane[7].u_norm/partial[25]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[2]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[3]$_DFF_P_/RESET_B}]\
            [get_pins {g_lane[7].u_norm/partial[4]$_DFF_P_/RESET_B}]\
@@ -9565,7 +9575,10 @@ set_false_path -hold\
            [get_pins {u_bcast/side_read_address[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_bcast/side_read_enable[0]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_bcast/side_read_enable[1]$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/_801_/RESET_B}]\
+           [get_pins {u_cdc/_802_/RESET_B}]\
            [get_pins {u_cdc/ahb_ready$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/ahb_ready_seen$_DFF_PN1_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[11]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[12]$_DFF_P_/RESET_B}]\
@@ -9580,7 +9593,7 @@ set_false_path -hold\
            [get_pins {u_cdc/cmd_addr[7]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[8]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_addr[9]$_DFF_P_/RESET_B}]\
-           [get_pins {u_cdc/cmd_valid$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/cmd_held$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[11]$_DFF_P_/RESET_B}]\
@@ -9614,7 +9627,9 @@ set_false_path -hold\
            [get_pins {u_cdc/cmd_wdata[8]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_wdata[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/cmd_write$_DFF_P_/RESET_B}]\
-           [get_pins {u_cdc/core_ready$_DFFE_PN0P_/RESET_B}]\
+           [get_pins {u_cdc/core_live$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/core_ready$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_cdc/core_up$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/g_entry[0].stored[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/g_entry[0].stored[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_cdc/g_entry[0].stored[11]$_DFF_P_/RESET_B}]\
@@ -9862,8 +9877,6 @@ set_false_path -hold\
            [get_pins {u_cdc/u_toggle_sync.data_out$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/u_toggle_sync.stage1$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/write_gray[0]$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_cdc/write_gray[1]$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_cdc/write_gray[2]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_cdc/write_gray_seen[0]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/write_gray_seen[1]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_cdc/write_gray_seen[2]$_DFF_PN0_/RESET_B}]\
@@ -9881,9 +9894,9 @@ set_false_path -hold\
            [get_pins {u_coef_mem/channel_a_address[6]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_a_address[7]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_a_address[8]$_DFFE_PP_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_a_enable[0]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_a_enable[1]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_a_write$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_a_enable[0]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_a_enable[1]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_a_write$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[0]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[1]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[2]$_DFFE_PP_/RESET_B}]\
@@ -9893,9 +9906,9 @@ set_false_path -hold\
            [get_pins {u_coef_mem/channel_b_address[6]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[7]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_b_address[8]$_DFFE_PP_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_b_enable[0]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_b_enable[1]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_b_write$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_b_enable[0]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_b_enable[1]$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_b_write$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[0]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[1]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[2]$_DFFE_PP_/RESET_B}]\
@@ -9905,8 +9918,8 @@ set_false_path -hold\
            [get_pins {u_coef_mem/channel_c_address[6]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[7]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_coef_mem/channel_c_address[8]$_DFFE_PP_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_c_enable$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_coef_mem/channel_c_write$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_c_enable$_DFF_P_/RESET_B}]\
+           [get_pins {u_coef_mem/channel_c_write$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/coefficient[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/coefficient[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_coef_mem/coefficient[11]$_DFF_P_/RESET_B}]\
@@ -10449,6 +10462,7 @@ set_false_path -hold\
            [get_pins {u_compare/word_valid$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_core_reset.stage1$_DFF_PN0_/RESET_B}]\
            [get_pins {u_core_reset.stage2$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_core_reset.stage3$_DFF_P_/RESET_B}]\
            [get_pins {u_input/at_boundary$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/band[0]$_DFFE_PN0N_/RESET_B}]\
            [get_pins {u_input/band[1]$_DFFE_PN0N_/RESET_B}]\
@@ -10508,6 +10522,7 @@ set_false_path -hold\
            [get_pins {u_input/line_take$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/mean_rd_addr[6]$_DFF_P_/RESET_B}]\
            [get_pins {u_input/mean_rd_addr[7]$_DFF_P_/RESET_B}]\
+           [get_pins {u_input/mean_rd_en$_DFF_P_/RESET_B}]\
            [get_pins {u_input/pix_fill[0]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_fill[10]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_fill[11]$_DFFE_PN0P_/RESET_B}]\
@@ -10556,6 +10571,7 @@ set_false_path -hold\
            [get_pins {u_input/pix_sat[7]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_sat[8]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/pix_sat[9]$_DFFE_PN0P_/RESET_B}]\
+           [get_pins {u_input/ready$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/release_half$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_input/s_axis_tready$_DFF_PN0_/RESET_B}]\
            [get_pins {u_input/stage1_band[0]$_DFF_P_/RESET_B}]\
@@ -10653,6 +10669,9 @@ set_false_path -hold\
            [get_pins {u_input/write_last$_DFF_P_/RESET_B}]\
            [get_pins {u_input/write_sat$_DFF_P_/RESET_B}]\
            [get_pins {u_input/write_valid$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_link_reset.stage1$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_link_reset.stage2$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_link_reset.stage3$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rdata[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rdata[10]$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rdata[11]$_DFF_P_/RESET_B}]\
@@ -10671,6 +10690,7 @@ set_false_path -hold\
            [get_pins {u_mean_mem.host_rdata[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_read$_DFF_P_/RESET_B}]\
            [get_pins {u_mean_mem.host_rvalid$_DFF_P_/RESET_B}]\
+           [get_pins {u_output.head_valid$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_output.m_axis_tdata[0]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_output.m_axis_tdata[10]$_DFFE_PP_/RESET_B}]\
            [get_pins {u_output.m_axis_tdata[11]$_DFFE_PP_/RESET_B}]\
@@ -10743,7 +10763,7 @@ set_false_path -hold\
            [get_pins {u_regs/access_dropped$_DFF_PN0_/RESET_B}]\
            [get_pins {u_regs/busy$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_regs/coef_high$_DFF_P_/RESET_B}]\
-           [get_pins {u_regs/coef_host_req$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_host_req$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/coef_host_word[0]$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/coef_host_word[10]$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/coef_host_word[11]$_SDFF_PN0_/RESET_B}]\
@@ -10758,38 +10778,38 @@ set_false_path -hold\
            [get_pins {u_regs/coef_host_word[9]$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/coef_host_write$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/coef_read$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[0]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[10]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[11]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[12]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[13]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[14]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[15]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[16]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[17]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[18]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[19]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[1]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[20]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[21]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[22]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[23]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[24]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[25]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[26]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[27]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[28]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[29]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[2]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[30]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[31]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[3]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[4]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[5]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[6]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[7]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[8]$_DFF_PN0_/RESET_B}]\
-           [get_pins {u_regs/coef_staging[9]$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[0]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[10]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[11]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[12]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[13]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[14]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[15]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[16]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[17]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[18]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[19]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[1]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[20]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[21]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[22]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[23]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[24]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[25]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[26]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[27]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[28]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[29]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[2]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[30]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[31]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[3]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[4]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[5]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[6]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[7]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[8]$_SDFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/coef_staging[9]$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/dropped_count[0]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_regs/dropped_count[10]$_DFF_PN0_/RESET_B}]\
            [get_pins {u_regs/dropped_count[11]$_DFF_PN0_/RESET_B}]\
@@ -10894,7 +10914,7 @@ set_false_path -hold\
            [get_pins {u_regs/host_wdata[8]$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/host_wdata[9]$_DFF_P_/RESET_B}]\
            [get_pins {u_regs/mean_bank$_DFFE_PN0P_/RESET_B}]\
-           [get_pins {u_regs/mean_host_req$_DFF_PN0_/RESET_B}]\
+           [get_pins {u_regs/mean_host_req$_SDFF_PN0_/RESET_B}]\
            [get_pins {u_regs/res_shift[0]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_regs/res_shift[1]$_DFFE_PN0P_/RESET_B}]\
            [get_pins {u_regs/res_shift[2]$_DFFE_PN0P_/RESET_B}]\

@@ -43,8 +43,9 @@ reason = "a slave needs only HTRANS[1]; HTRANS[0] tells BUSY from IDLE and SEQ f
 # clk and hclk are asynchronous
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.ahb_ready", "u_cdc.core_ready", "u_cdc.read_gray", "u_cdc.rsp_toggle", "u_cdc.write_gray"]
-reason = "ready flags of the reset crossing, Gray pointers of the command FIFO and the read-return toggle, each through a two-stage sync_cell"
+from = ["u_cdc.ahb_ready", "u_cdc.core_ready", "u_cdc.read_gray", "u_cdc.rsp_toggle", "u_cdc.write_gray",
+        "u_cdc.g_write_pointer_sync[*].u_sync.data_in"]
+reason = "ready flags of the reset crossing, Gray pointers of the command FIFO and the read-return toggle, each through a two-stage sync_cell; synthesis names two of the write pointer's flip-flops after the sync_cell's input net, so that net is named too"
 
 [[crossing]]
 scheme = "qualified"

@@ -12,6 +12,7 @@ CONFIG = signoff/asd_top.toml
 SIGNOFF_THREADS ?= 4
 
 include flow/flow.mk
+include flow/close.mk
 include eco/eco.mk
 
 .PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff
@@ -56,8 +57,8 @@ ci:
 	echo "ci: $$passed passed, 0 failed, 0 not run, of $(words $(CI_STEPS)) steps"; \
 	test $$passed -eq $(words $(CI_STEPS))
 
-# The project's own checks of the targets that signoff does not measure
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# The project's own checks of the targets that signoff does not measure, on the closed database
+FINAL_ODB = $(CLOSED_ODB)
 
 checks: $(FINAL_ODB)
 	scripts/reset_xcheck.sh
@@ -73,7 +74,7 @@ checks: $(FINAL_ODB)
 VIEW ?= base
 VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r20,r19)
 VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
-VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/results/6_final.odb
+VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/close/results/6_final.odb
 VIEW_CPUS ?= 12-14
 VIEW_SESSION = VIEW_DIR=$(VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_REVISION=$(VIEW) VIEW_RUN=$(VIEW_RUN) \
   ASD_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -90,11 +91,11 @@ views: $(VIEW_ODB)
 	  VIEW_CORNER=typ VIEW_STEP=sdc VIEW_MODE=$$mode $(VIEW_SESSION) > $(VIEWS)/views_$$mode.log 2>&1 \
 	    || { echo "views: $$mode constraints failed, see $(VIEWS)/views_$$mode.log"; exit 1; }; \
 	done
-	cp $(BUILD)/asd_top-$(VIEW)/results/6_final.gds $(VIEWS)/asd_top.gds
+	cp $(BUILD)/asd_top-$(VIEW)/close/results/6_final.gds $(VIEWS)/asd_top.gds
 	echo "$(VIEW) $(VIEW_RUN) $$(git -C $(CURDIR) describe --always --dirty)" > $(VIEWS)/run.txt
 
-# The ECO revision's own checks, on its database
-ECO_ODB = $(ECO_RESULTS)/6_final.odb
+# The ECO revision's own checks, on its closed database
+ECO_ODB = $(ECO_CLOSED_ODB)
 
 checks-eco: $(ECO_ODB)
 	scripts/scan_shift.sh $(ECO_ODB) $(ECO_WORK)/reports/scan_chains.txt

@@ -133,10 +133,12 @@ within sign-off's limit in both revisions.
 Resets and scan
 ---------------
 
-Both resets are asynchronous, at least 8 hclk periods (128 ns) long, with both
-clocks running, and are released through two-stage synchronizers, so a
-domain leaves reset on the second rising edge of its clock after the pin
-rises. ``interface.rst`` gives what each reset clears and the recovery of the
+Both resets are asynchronous at the pins, at least 8 hclk periods (128 ns)
+long, with both clocks running, and are released through two-stage
+synchronizers, so a domain leaves reset on the second rising edge of its clock
+after the pin rises. When ``rst_n`` falls, the stream ports' TREADY and TVALID
+drop at once and the rest of the core enters reset at the next rising clk
+edge. ``interface.rst`` gives what each reset clears and the recovery of the
 AHB port (transfers accepted again within twelve hclk cycles of ``rst_n``
 rising, eight of ``hresetn``). With ``test_mode`` high the synchronizers are
 bypassed.

@@ -40,7 +40,7 @@ like a full one.
 
 A group's lanes are always filled from lane 0 up, so the lane that holds the
 line's last pixel is the last valid one, and its TLAST already travels with
-the pixel into the result register. We use it as the lane-valid mask, which
+the pixel into the result register. It serves as the lane-valid mask, which
 costs one flip-flop instead of a mask bit per lane through the flags, the
 norm slices and the result registers. After handing over a result with TLAST
 from a lane other than LANES-1, the compare unit sets ``skipping``. While it is
@@ -226,6 +226,11 @@ layout is changed by script:
 3. ``flow/route_extract.tcl`` extracts the result, and a second round of the
    repair works from that extraction.
 4. The flow's ``do-finish`` and ``do-gds`` write the final database and GDS.
+5. The hold closure of ``flow/close.mk`` runs on the result as on the base:
+   it times each corner alone, as sign-off does, puts a delay cell ahead of
+   each flip-flop input under 0.03 ns of hold at the fast corner, and writes
+   ``build/asd_top-eco/close/results/6_final.odb`` and its GDS, which sign-off
+   and the views read.
 
 The clock tree, macros, ports, pins and outline stay as in the base; the
 sign-off's ``frozen`` check compares them, with the new flip-flop listed as

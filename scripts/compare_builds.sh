@@ -92,6 +92,7 @@ for rev in base eco; do
   done
   [ $rev = base ] && same "base route.guide" "$a/asd_top-base/results/route.guide" "$b/asd_top-base/results/route.guide"
   same "$rev GDS" "$a/asd_top-$rev/results/6_final.gds" "$b/asd_top-$rev/results/6_final.gds"
+  same "$rev closed GDS" "$a/asd_top-$rev/close/results/6_final.gds" "$b/asd_top-$rev/close/results/6_final.gds"
   # Hand-off views: every file that the views step writes, logs aside (the model check writes
   # its reports into subfolders there later, which are left out)
   list=$( (cd "$a/views/asd_top-$rev" 2>/dev/null && find . -maxdepth 1 -type f ! -name '*.log' ; \

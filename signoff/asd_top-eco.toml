@@ -4,8 +4,8 @@ design = "build/eco/design.json"
 
 [files]
 synth = "build/asd_top-eco/results/1_synth.v"
-odb = "build/asd_top-eco/results/6_final.odb"
-gds = "build/asd_top-eco/results/6_final.gds"
+odb = "build/asd_top-eco/close/results/6_final.odb"
+gds = "build/asd_top-eco/close/results/6_final.gds"
 
 # The workload of the revision's own cases
 [power]
@@ -17,7 +17,7 @@ to_ns = "busy_end_ns"
 
 # Clock tree, macros, ports and outline of the base stay; the new flop hangs on an existing leaf
 [frozen]
-start = "build/asd_top-base/results/6_final.odb"
+start = "build/asd_top-base/close/results/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_compare/skipping*"]
 reason = "the compare unit's new skipping flip-flop is a sink added to an existing leaf of its gated clock"

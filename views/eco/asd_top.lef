@@ -1,4 +1,4 @@
-# asd_top eco r16, written by make views (flow/views.tcl)
+# asd_top eco r20, written by make views (flow/views.tcl)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -759,7 +759,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 847.04 2347.2 847.24 ;
+        RECT  2346.48 729.44 2347.2 729.64 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -767,7 +767,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 754.64 2347.2 754.84 ;
+        RECT  2346.48 775.64 2347.2 775.84 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
@@ -775,7 +775,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 817.64 2347.2 817.84 ;
+        RECT  2346.48 868.04 2347.2 868.24 ;
     END
   END m_axis_tdata[11]
   PIN m_axis_tdata[12]
@@ -783,7 +783,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 708.44 2347.2 708.64 ;
+        RECT  2346.48 851.24 2347.2 851.44 ;
     END
   END m_axis_tdata[12]
   PIN m_axis_tdata[13]
@@ -791,7 +791,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 834.44 2347.2 834.64 ;
+        RECT  2346.48 842.84 2347.2 843.04 ;
     END
   END m_axis_tdata[13]
   PIN m_axis_tdata[14]
@@ -799,7 +799,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 792.44 2347.2 792.64 ;
+        RECT  2346.48 855.44 2347.2 855.64 ;
     END
   END m_axis_tdata[14]
   PIN m_axis_tdata[15]
@@ -807,7 +807,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 758.84 2347.2 759.04 ;
+        RECT  2346.48 872.24 2347.2 872.44 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
@@ -815,7 +815,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 721.04 2347.2 721.24 ;
+        RECT  2346.48 805.04 2347.2 805.24 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
@@ -823,7 +823,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 742.04 2347.2 742.24 ;
+        RECT  2346.48 800.84 2347.2 801.04 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -831,7 +831,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 763.04 2347.2 763.24 ;
+        RECT  2346.48 779.84 2347.2 780.04 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
@@ -839,7 +839,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 750.44 2347.2 750.64 ;
+        RECT  2346.48 826.04 2347.2 826.24 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
@@ -847,7 +847,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 800.84 2347.2 801.04 ;
+        RECT  2346.48 796.64 2347.2 796.84 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -855,7 +855,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 838.64 2347.2 838.84 ;
+        RECT  2346.48 792.44 2347.2 792.64 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -863,7 +863,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 725.24 2347.2 725.44 ;
+        RECT  2346.48 859.64 2347.2 859.84 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -871,7 +871,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 716.84 2347.2 717.04 ;
+        RECT  2346.48 847.04 2347.2 847.24 ;
     END
   END m_axis_tdata[22]
   PIN m_axis_tdata[23]
@@ -879,7 +879,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 729.44 2347.2 729.64 ;
+        RECT  2346.48 838.64 2347.2 838.84 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[24]
@@ -887,7 +887,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 775.64 2347.2 775.84 ;
+        RECT  2346.48 830.24 2347.2 830.44 ;
     END
   END m_axis_tdata[24]
   PIN m_axis_tdata[25]
@@ -911,7 +911,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 733.64 2347.2 733.84 ;
+        RECT  2346.48 763.04 2347.2 763.24 ;
     END
   END m_axis_tdata[27]
   PIN m_axis_tdata[28]
@@ -919,7 +919,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 830.24 2347.2 830.44 ;
+        RECT  2346.48 758.84 2347.2 759.04 ;
     END
   END m_axis_tdata[28]
   PIN m_axis_tdata[29]
@@ -927,7 +927,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 809.24 2347.2 809.44 ;
+        RECT  2346.48 754.64 2347.2 754.84 ;
     END
   END m_axis_tdata[29]
   PIN m_axis_tdata[2]
@@ -935,7 +935,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 779.84 2347.2 780.04 ;
+        RECT  2346.48 788.24 2347.2 788.44 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[30]
@@ -943,7 +943,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 805.04 2347.2 805.24 ;
+        RECT  2346.48 813.44 2347.2 813.64 ;
     END
   END m_axis_tdata[30]
   PIN m_axis_tdata[31]
@@ -951,7 +951,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 796.64 2347.2 796.84 ;
+        RECT  2346.48 750.44 2347.2 750.64 ;
     END
   END m_axis_tdata[31]
   PIN m_axis_tdata[3]
@@ -959,7 +959,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 842.84 2347.2 843.04 ;
+        RECT  2346.48 817.64 2347.2 817.84 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[4]
@@ -967,7 +967,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 737.84 2347.2 738.04 ;
+        RECT  2346.48 834.44 2347.2 834.64 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[5]
@@ -975,7 +975,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 784.04 2347.2 784.24 ;
+        RECT  2346.48 863.84 2347.2 864.04 ;
     END
   END m_axis_tdata[5]
   PIN m_axis_tdata[6]
@@ -983,7 +983,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 712.64 2347.2 712.84 ;
+        RECT  2346.48 746.24 2347.2 746.44 ;
     END
   END m_axis_tdata[6]
   PIN m_axis_tdata[7]
@@ -991,7 +991,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 746.24 2347.2 746.44 ;
+        RECT  2346.48 742.04 2347.2 742.24 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -999,7 +999,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 704.24 2347.2 704.44 ;
+        RECT  2346.48 737.84 2347.2 738.04 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
@@ -1007,7 +1007,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 821.84 2347.2 822.04 ;
+        RECT  2346.48 733.64 2347.2 733.84 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tlast
@@ -1015,7 +1015,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 788.24 2347.2 788.44 ;
+        RECT  2346.48 809.24 2347.2 809.44 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
@@ -1023,7 +1023,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 813.44 2347.2 813.64 ;
+        RECT  2346.48 821.84 2347.2 822.04 ;
     END
   END m_axis_tready
   PIN m_axis_tvalid
@@ -1031,7 +1031,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2346.48 826.04 2347.2 826.24 ;
+        RECT  2346.48 784.04 2347.2 784.24 ;
     END
   END m_axis_tvalid
   PIN rst_n
@@ -1047,7 +1047,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 771.44 0.72 771.64 ;
+        RECT  0 737.84 0.72 738.04 ;
     END
   END s_axis_tdata[0]
   PIN s_axis_tdata[10]
@@ -1055,7 +1055,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 817.64 0.72 817.84 ;
+        RECT  0 834.44 0.72 834.64 ;
     END
   END s_axis_tdata[10]
   PIN s_axis_tdata[11]
@@ -1063,7 +1063,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 851.24 0.72 851.44 ;
+        RECT  0 868.04 0.72 868.24 ;
     END
   END s_axis_tdata[11]
   PIN s_axis_tdata[12]
@@ -1071,7 +1071,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 859.64 0.72 859.84 ;
+        RECT  0 838.64 0.72 838.84 ;
     END
   END s_axis_tdata[12]
   PIN s_axis_tdata[13]
@@ -1087,7 +1087,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 842.84 0.72 843.04 ;
+        RECT  0 863.84 0.72 864.04 ;
     END
   END s_axis_tdata[14]
   PIN s_axis_tdata[15]
@@ -1103,7 +1103,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 754.64 0.72 754.84 ;
+        RECT  0 729.44 0.72 729.64 ;
     END
   END s_axis_tdata[1]
   PIN s_axis_tdata[2]
@@ -1111,7 +1111,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 763.04 0.72 763.24 ;
+        RECT  0 721.04 0.72 721.24 ;
     END
   END s_axis_tdata[2]
   PIN s_axis_tdata[3]
@@ -1119,7 +1119,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 796.64 0.72 796.84 ;
+        RECT  0 704.24 0.72 704.44 ;
     END
   END s_axis_tdata[3]
   PIN s_axis_tdata[4]
@@ -1127,7 +1127,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 809.24 0.72 809.44 ;
+        RECT  0 712.64 0.72 712.84 ;
     END
   END s_axis_tdata[4]
   PIN s_axis_tdata[5]
@@ -1135,7 +1135,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 826.04 0.72 826.24 ;
+        RECT  0 754.64 0.72 754.84 ;
     END
   END s_axis_tdata[5]
   PIN s_axis_tdata[6]
@@ -1143,7 +1143,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 834.44 0.72 834.64 ;
+        RECT  0 750.44 0.72 750.64 ;
     END
   END s_axis_tdata[6]
   PIN s_axis_tdata[7]
@@ -1151,7 +1151,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 863.84 0.72 864.04 ;
+        RECT  0 763.04 0.72 763.24 ;
     END
   END s_axis_tdata[7]
   PIN s_axis_tdata[8]
@@ -1159,7 +1159,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 855.44 0.72 855.64 ;
+        RECT  0 859.64 0.72 859.84 ;
     END
   END s_axis_tdata[8]
   PIN s_axis_tdata[9]
@@ -1167,7 +1167,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 868.04 0.72 868.24 ;
+        RECT  0 851.24 0.72 851.44 ;
     END
   END s_axis_tdata[9]
   PIN s_axis_tlast
@@ -1175,7 +1175,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 821.84 0.72 822.04 ;
+        RECT  0 855.44 0.72 855.64 ;
     END
   END s_axis_tlast
   PIN s_axis_tready
@@ -1191,7 +1191,7 @@ MACRO asd_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 838.64 0.72 838.84 ;
+        RECT  0 842.84 0.72 843.04 ;
     END
   END s_axis_tvalid
   PIN scan_en

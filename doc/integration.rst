@@ -66,8 +66,10 @@ of the block under the same top (``runs/views_models.rst``). In r09 and r10,
 at the slow, typical and fast corners, none of its 46 figures differs from
 flat timing by more than 0.1 ps, in r11 and r12 (release 1.0) all 46
 equal flat timing to the picosecond it prints at every corner
-(``runs/release_1.0_checks.txt``), and in r13 and r14 (release 1.0.1) none is
-optimistic by more than 5 ps at any corner (``runs/release_1.0.1_checks.txt``). That holds for ``sg13g2_buf_4`` on the
+(``runs/release_1.0_checks.txt``), in r13 and r14 (release 1.0.1) none is
+optimistic by more than 5 ps at any corner (``runs/release_1.0.1_checks.txt``),
+and in r19 and r20 (release 1.0.2) none is optimistic by more than 5 ps at any corner
+(``runs/release_1.0.2_checks.txt``). That holds for ``sg13g2_buf_4`` on the
 inputs only. With ``sg13g2_buf_1`` instead, the longest clock to output came
 out 48 ps short, and with ``sg13g2_buf_16`` hold was up to 12 ps optimistic
 (r09, fast corner). A top with other drivers on these pins should therefore
@@ -78,8 +80,8 @@ Outline, pins and supplies
 
 The die is 2,347.20 x 1,576.26 um (3,699,797 um2) and the core 2,308.80 x
 1,538.46 um, the same in both revisions. Pins sit on the die edge
-(``scripts/integration_figures.tcl`` on runs r11 and r12, and the same on r13
-and r14):
+(``scripts/integration_figures.tcl`` on runs r11 and r12, and the same on r13,
+r14, r19 and r20):
 
 ====== ======= ===== ===========================================================
 edge   layer   pins  ports
@@ -95,8 +97,10 @@ height of the die, alternating at a pitch of 75.6 um: 31 VSS straps from
 x = 31.7 um and 30 VDD straps from x = 69.5 um. Each strap is a pin. The
 chip's TopMetal2 grid must run horizontally across the block and drop
 TopVia2 onto every strap it crosses. The block uses nothing above TopMetal1.
-Sign-off fed the block over these pins and read a static drop of 0.146%
-(1.58 mV) at the slow corner in runs r13 and r14 (release 1.0.1), 0.142%
+Sign-off fed the block over these pins and read a static drop of 0.14% (1.46 mV on VSS,
+1.04 mV on VDD)
+at the slow corner in runs r19 and r20 (release 1.0.2), 0.146%
+(1.58 mV) in runs r13 and r14 (release 1.0.1), 0.142%
 (1.70 mV) at typical in the same runs, and 0.139% (1.50 mV) at slow and
 0.135% (1.62 mV) at typical in run r11, against a limit of 3% per rail.
 
@@ -113,21 +117,21 @@ delays (3.4 ns on pixels, 4.2 ns on results, 7.2 ns each way on AHB) are the
 specification's. The timing models carry the insertion delay in their arcs,
 so the top times its side of each budget from the clock at the block's
 ``clk`` and ``hclk`` pins. Insertion delay at the flip-flops' clock pins, in
-ns, without OCV (``scripts/clock_skew.tcl``, runs r13 and r14):
+ns, without OCV (``scripts/clock_skew.tcl``, runs r19 and r20):
 
 ======== ======= ======================= =======================
-corner   clock   r13 min / mean / max    r14 min / mean / max
+corner   clock   r19 min / mean / max    r20 min / mean / max
 ======== ======= ======================= =======================
-slow     clk     2.131 / 4.036 / 4.581   2.131 / 4.041 / 4.596
-slow     hclk    1.201 / 1.360 / 1.420   1.201 / 1.361 / 1.420
-typical  clk     1.308 / 2.516 / 2.884   1.308 / 2.519 / 2.885
-typical  hclk    0.753 / 0.852 / 0.891   0.753 / 0.853 / 0.892
-fast     clk     0.855 / 1.677 / 1.948   0.855 / 1.679 / 1.948
-fast     hclk    0.504 / 0.570 / 0.600   0.504 / 0.570 / 0.601
+slow     clk     1.738 / 3.927 / 4.711   1.740 / 3.931 / 4.714
+slow     hclk    1.086 / 1.286 / 1.345   1.086 / 1.286 / 1.345
+typical  clk     1.075 / 2.457 / 2.952   1.077 / 2.459 / 2.954
+typical  hclk    0.666 / 0.799 / 0.835   0.667 / 0.799 / 0.835
+fast     clk     0.711 / 1.646 / 1.980   0.712 / 1.647 / 1.981
+fast     hclk    0.433 / 0.526 / 0.553   0.433 / 0.526 / 0.553
 ======== ======= ======================= =======================
 
-The earliest clk registers are the crossing's synchronizers and the channel
-registers beside the coefficient macros. The port registers lie near the mean,
+The earliest clk register is the sequencer's ``u_seq/column[3]``, and the
+latest ones sit in the norm slices behind two clock gates. The port registers lie near the mean,
 within sign-off's limit in both revisions.
 
 Resets and scan
@@ -149,19 +153,22 @@ each chain by location and writes its order, from ``scan_in`` to
 ``scan_out``, into ``build/asd_top-<revision>/reports/scan_chains.txt``.
 
 ======== ===== ========== ==========
-chain    clock r11 length r12 length
+chain    clock r19 length r20 length
 ======== ===== ========== ==========
-0        clk   726        726
-1        clk   727        728
-2        clk   726        726
-3        clk   727        727
-4        clk   726        726
-5        clk   727        727
-6        clk   727        727
+0        clk   728        728
+1        clk   728        729
+2        clk   728        728
+3        clk   728        728
+4        clk   728        728
+5        clk   728        728
+6        clk   728        728
 7        hclk  259        259
 ======== ===== ========== ==========
 
-The ECO's new flip-flop (``u_compare/skipping``) joins chain 1. The shift
+The ECO's new flip-flop (``u_compare/skipping``) joins chain 1. The hold
+closure (``flow/close.mk``) moved ``u_input/pix_last[0]`` to the head of
+chain 2 in both revisions, ahead of ``g_lane[1].u_norm/count_down[4]``, which
+the flow had put first; ``scan_chains.txt`` still gives the flow's order. The shift
 constraints are ``views/<revision>/asd_top_shift.sdc``.
 
 Figures of each revision
@@ -201,33 +208,33 @@ have nearly a full cycle. The workload's cycle-stamped result trace
 (``tests/cases/workload/trace.txt``) fixes this schedule, and the ECO revision
 keeps it cycle for cycle.
 
-In runs r13 and r14 (release 1.0.1) the loop's ends have these worst setup
-slacks at the slow corner with OCV (``scripts/loop_slack.tcl``, extraction
-scaled as sign-off scales it, with the Liberty files that the flow and
-sign-off read; ``runs/release_1.0.1_checks.txt``):
+In runs r19 and r20 (release 1.0.2) the loop's ends have these worst setup
+slacks at the slow corner with OCV (``scripts/loop_slack.tcl`` on the closed
+databases, extraction scaled as sign-off scales it, with the Liberty files
+that the flow and sign-off read; ``runs/release_1.0.2_checks.txt``):
 
 =========================================== ================ ================
-endpoints                                   r13              r14
+endpoints                                   r19              r20
 =========================================== ================ ================
-C0 and C1 enables and address (12 flops)    +0.376 ns        +0.360 ns
-C2 and C3 enables and address (12 flops)    +1.793 ns        +1.681 ns
-C4 enable and address (11 flops)            +1.321 ns        +1.196 ns
-first broadcast stage (33 flops)            +2.420 ns        +2.427 ns
-root gate enable, lanes                     +6.217 ns        +6.216 ns
-root gate enable, norm slices               +6.834 ns        +6.864 ns
-root gate enable, coefficient capture       +6.773 ns        +6.773 ns
+C0 and C1 enables and address (12 flops)    +0.430 ns        +0.588 ns
+C2 and C3 enables and address (12 flops)    +0.816 ns        +0.997 ns
+C4 enable and address (11 flops)            +1.078 ns        +1.263 ns
+first broadcast stage (33 flops)            +2.501 ns        +2.512 ns
+root gate enable, lanes                     +6.144 ns        +6.137 ns
+root gate enable, norm slices               +5.910 ns        +5.908 ns
+root gate enable, coefficient capture       +5.961 ns        +5.940 ns
 =========================================== ================ ================
 
-Sign-off's own analysis of the same databases gives +0.376 ns (r13) and
-+0.360 ns (r14) at the closest end, ``u_coef_mem/channel_a_address[8]``, the
-script's figures to the picosecond (record runs of release 1.0.1). Release 1.0's table
+In runs r13 and r14 (release 1.0.1) the closest end had +0.376 ns and
++0.360 ns, and sign-off's own analysis gave the script's figures to the
+picosecond. Release 1.0's table
 (+0.185 ns there in r11, against sign-off's +0.307 ns) came from the kit's
 later standard-cell revision, which the script read then; on r11's database
 with the flow's files the script gives +0.307 ns.
 
-The root gates are clocked at 2.41 ns (lanes, norm) and 2.03 ns (coef),
-1.8 to 2.2 ns ahead of the flip-flops' mean of 4.24 ns (derated), which is
-why their enables have most of a cycle (r13 and r14 alike). The closest end is channel A's address
+The root gates are clocked at 2.35 ns (lanes, norm) and 1.99 ns (coef),
+1.8 to 2.1 ns ahead of the flip-flops' mean of 4.12 ns (derated), which is
+why their enables have most of a cycle (r19 and r20 alike). The closest end is channel A's address
 beside C0 and C1, the macros farthest from the sequencer. The bench's
 ``workload`` run compares every result with the cycle-stamped trace in both
 revisions (sign-off's bench check on r11 and r12).

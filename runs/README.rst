@@ -62,6 +62,14 @@ r17  213a91b GDS, partial   +0.337     0          +0.031     0          0       
 r18  213a91b ECO on r17,    +0.153     0          +0.031     0          0        680,247    ECO rounds at 0.3 ns still short:
              partial                                                                         lane counter to lane 7's result
              sign-off                                                                        gate across the die
+r19  ff7cf96 GDS, hold      +0.412     0          +0.030     0          0 at     679,886    core reset mend on release 1.0.1's
+             closure,                                                    router              flow; first record failed hold
+             sign-off                                                                        (-0.023 ns) and a scan head's clock
+             (record)                                                                        (0.523 ns): hold closure stage
+r20  ff7cf96 ECO on r19,    +0.412     0          +0.030     0          0 at     679,886    ECO script again on the mended base:
+             hold closure,                                               router              28 added, 8 removed; +2.481 ns
+             sign-off                                                                        through the change
+             (record)
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
@@ -80,7 +88,9 @@ excerpts ``clock_tree_r13_cts``, ``clock_tree_r15_cts``,
 ``clock_tree_r13_routed.txt`` and ``clock_tree_r15_routed.txt``),
 ``release_1.1.rst`` for runs r15 and r16 (with ``release_1.1_signoff.txt``,
 ``release_1.1_checks.txt`` and ``route_r15.png``) and the partial sign-off
-of r17 (``r17_partial.txt``),
+of r17 (``r17_partial.txt``), ``release_1.0.2.rst`` for runs r19 and r20
+(with ``release_1.0.2_signoff.txt``, ``release_1.0.2_checks.txt`` and
+``route_r19.png``, the closed base),
 ``release_1.0.1_typ_power.txt`` for the typical corner of r13 and r14,
 ``views_models.rst`` for
 the timing models and ``views_manifest.rst`` for the view files of r11 and

@@ -97,9 +97,9 @@ height of the die, alternating at a pitch of 75.6 um: 31 VSS straps from
 x = 31.7 um and 30 VDD straps from x = 69.5 um. Each strap is a pin. The
 chip's TopMetal2 grid must run horizontally across the block and drop
 TopVia2 onto every strap it crosses. The block uses nothing above TopMetal1.
-Sign-off fed the block over these pins and read a static drop of 0.14% (1.46 mV on VSS,
-1.04 mV on VDD)
-at the slow corner in runs r19 and r20 (release 1.0.2), 0.146%
+Sign-off fed the block over these pins and read a static drop of 0.135%
+(1.46 mV) at the slow corner in r19 and 0.136% (1.47 mV) in r20 (release
+1.0.2), 0.146%
 (1.58 mV) in runs r13 and r14 (release 1.0.1), 0.142%
 (1.70 mV) at typical in the same runs, and 0.139% (1.50 mV) at slow and
 0.135% (1.62 mV) at typical in run r11, against a limit of 3% per rail.
@@ -175,21 +175,21 @@ Figures of each revision
 ------------------------
 
 ========================================= ======================= =======================
-figure                                    base, run r11           ECO, run r12
+figure                                    base, run r19           ECO, run r20
 ========================================= ======================= =======================
-verdict of the release run                SIGNOFF PASS            SIGNOFF PASS
-setup slack, slow corner with OCV         +0.306 ns               +0.025 ns
-hold slack, slow and fast corners         +0.031 ns               +0.032 ns
-clock-pin slew at typical                 105 ps                  105 ps
-port-register spread from the mean        0.463 ns                0.470 ns
-workload power, slow / typical            37.33 / 44.92 mW        37.33 / 44.92 mW
-static IR drop, slow / typical            0.139% / 0.135%         0.140% / 0.136%
-idle standard-cell power, slow corner     13.83% of busy          13.83% of busy
+verdict of the record run                 SIGNOFF PASS            SIGNOFF PASS
+setup slack, slow corner with OCV         +0.412 ns               +0.412 ns
+hold slack, slow and fast corners         +0.030 ns               +0.030 ns
+clock-pin slew at typical                 109 ps                  109 ps
+port-register spread from the mean        0.303 ns                0.313 ns
+workload power, slow                      37.24 mW                37.24 mW
+static IR drop, slow                      0.135%                  0.136%
+idle standard-cell power, slow corner     14.13% of busy          14.13% of busy
 ========================================= ======================= =======================
 
-The sign-off figures are those of the release runs
-(``runs/release_1.0_signoff.txt``), the idle figures those of ``make
-checks-both`` in the same build (``runs/release_1.0_checks.txt``).
+The sign-off figures are those of the record runs
+(``runs/release_1.0.2_signoff.txt``), the idle figures those of ``make
+checks-both`` on the closed databases (``runs/release_1.0.2_checks.txt``).
 
 The sequencer loop
 ------------------

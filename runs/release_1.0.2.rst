@@ -165,7 +165,7 @@ step  commit     command                                              start, end
 4     16e2d54    ``make views`` of each revision, ``make              16:42 - 17:20 38 min
                  checks-both``, ``loop_slack.tcl``,
                  ``integration_figures.tcl``, ``model_check.tcl``
-5     30b835d    ``signoff run signoff/asd_top.toml --record -j 6``   17:05 - (running)   -
+5     30b835d    ``signoff run signoff/asd_top.toml --record -j 6``   17:03 - 19:37   154 min
                  and the same with ``-D variant=eco``, side by side
 ===== ========== ==================================================== ============= =========
 
@@ -176,3 +176,62 @@ the routed database that the stage had written, with the stage's own
 commands, and the stage's stamp was written for the fixed script. The
 steps before verify are unchanged by the fix, but the whole stage was not
 run again from its start with it.
+
+Verdicts
+--------
+
+===================================== ======================== ========================
+run                                   base, r19                ECO, r20
+===================================== ======================== ========================
+step 5, ``signoff run ... --record``  SIGNOFF PASS (30         SIGNOFF PASS (31
+                                      passed), 148 min         passed), 154 min
+===================================== ======================== ========================
+
+``runs/release_1.0.2_signoff.txt`` holds the check lines of both runs. The
+DRC ran the kit's extra rules, whose longest deck took about two hours.
+
+Figures
+-------
+
+Sign-off's figures are from the record runs of step 5, the rest from the own
+scripts of step 4 (``runs/release_1.0.2_checks.txt``). Slow corner (1.08 V,
+125 C) with 5% OCV unless a corner is named. Release 1.0.1's runs r13 and r14
+are given for comparison.
+
+========================================== ====================== ====================== ======================
+figure                                     base, r19              ECO, r20               r13 / r14
+========================================== ====================== ====================== ======================
+setup slack, slow                          +0.412 ns              +0.412 ns              +0.302 / +0.302 ns
+hold slack, all corners                    +0.030 ns (fast)       +0.030 ns (fast)       +0.024 / +0.028 ns
+worst slew, slow                           0.443 ns at an SRAM    0.443 ns               0.442 ns
+                                           input (limit 0.595)
+clock-pin slew, typical                    109 ps                 109 ps                 105 ps
+port-register spread from the mean         0.303 ns               0.313 ns               0.454 / 0.452 ns
+synthesized cells                          37,118                 37,093 (patched RTL)   37,487 / 37,226
+placed cells                               50,518                 50,560                 50,676 / 50,707
+cell area                                  796,146 um2            796,719 um2            793,874 / 794,357 um2
+wire length                                2.498 m                2.507 m                2.533 / 2.539 m
+endpoints under exceptions                 364                    364                    360 / 360
+DRC, LVS, antennas                         clean                  clean                  clean
+workload power, slow                       37.24 mW               37.24 mW               37.37 / 37.37 mW
+static IR drop, slow                       0.135% (1.46 mV)       0.136% (1.47 mV)       0.146% (1.58 mV)
+ECO cells added, removed, resized, moved   -                      45, 12, 7, 2           - / 37, 6, 1, 1
+worst setup through the ECO's cells        -                      +2.481 ns              - / +2.516 ns
+idle power, slow / typical / fast          14.13 / 14.34 / 14.47% 14.13 / 14.34 / 14.46% 13.97 / 14.16 / 14.26%
+gating                                     96.4%                  96.4%                  96.5%
+scan chains shifted                        8 of 8                 8 of 8                 8 of 8
+floorplan utilization on the plan's basis  54.0%                  same outline           54.0%
+timing models against flat timing          46 of 46 figures at    the same               the same
+                                           each corner, none
+                                           optimistic over 5 ps
+========================================== ====================== ====================== ======================
+
+The ECO's counts are sign-off's, against the closed base: the ECO script's
+28 cells and its repair rounds, and the hold closure's cells, whose names
+differ between the two revisions. ``scripts/eco_paths.tcl`` on the ECO's
+closed database (its own extraction) gives +2.481 ns at
+``u_compare/eco_ready_and`` as the worst path through the change's 28 cells
+(target +0.1 ns).
+
+Not run for this release: a second clean build and ``make compare``, ``make
+release``, and ``.ci/run`` itself. r19 was built once.

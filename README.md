@@ -6,7 +6,7 @@ mean, whitens each pixel against the background statistics, projects it on a
 background subspace and on a combined background and target subspace, and
 flags it when the ratio of the two residual energies passes a threshold. Eight
 lanes work on eight pixels at a time against one coefficient stream from five
-512x64 SRAMs. It is one flat block of about 37,000 cells and 14 SRAM macros,
+512x64 SRAMs. It is one flat block of about 37,100 cells and 14 SRAM macros,
 clocked at 117.5 MHz, with an AHB-Lite port for the host and AXI4-Stream ports
 for pixels and results. Two revisions are delivered: the base, and an ECO in
 which a line's last pixels start a partial group at once (`eco/README.rst`).
@@ -32,7 +32,8 @@ script runs again on it, into run r20. A new stage, the hold closure
 (`flow/close.mk`), then mends on each revision's routed database what the
 flow reads differently from sign-off: a hold miss of 23 ps at a port path
 and a scan chain's first flip-flop clocked 0.523 ns after the mean
-(`runs/release_1.0.2.rst`).
+(`runs/release_1.0.2.rst`). Both revisions end SIGNOFF PASS in their
+record runs.
 
 Release 1.1, which rebuilt the clock tree for power, is on hold: its flow
 (with `flow/pre_grt.tcl` and its clock step) stands at commit 016b8df, with
@@ -74,31 +75,27 @@ checks` and `make checks-eco`, excerpts in `runs/release_1.0.2_checks.txt`).
 | core clock | 117.5 MHz (8.51 ns), slow corner with OCV | met, setup slack +0.412 ns (sign-off) | met, +0.412 ns; +2.481 ns through the change (`eco_paths`) |
 | fabric clock | 62.5 MHz, asynchronous | met (sign-off) | met (sign-off) |
 | hold | 50 ps uncertainty, slow and fast corners | met, +0.030 ns worst, fast corner (sign-off) | met, +0.030 ns worst, fast corner (sign-off) |
-| clocks | clock-pin slew 150 ps at typical, port registers within 0.5 ns of the mean | met after the hold closure, 16 of 16 (sign-off); the first record run failed the spread at 0.523 ns | met, 16 of 16 (sign-off) |
-| electrical | Liberty's and the SDC's slew, capacitance and fanout | met, 19 of 19 (sign-off) | met, 19 of 19 (sign-off) |
+| clocks | clock-pin slew 150 ps at typical, port registers within 0.5 ns of the mean | met: 109 ps, spread 0.303 ns (sign-off, after the hold closure; 0.523 ns before it) | met: 109 ps, spread 0.313 ns (sign-off) |
+| electrical | Liberty's and the SDC's slew, capacitance and fanout | met; worst slew 0.443 ns at an SRAM input against 0.595 ns (sign-off) | met; worst slew 0.443 ns against 0.595 ns (sign-off) |
 | throughput | 8 pixels in at most 10,000 cycles | 9,792 cycles a group (sign-off bench) | 9,792 on full lines (sign-off bench); a partial line costs a whole group |
-| size | about 32,000 cells (ceiling 64,000) | passed (sign-off `size`, 2 of 2); about 37,100 cells after synthesis | passed (sign-off `size`, 2 of 2) |
+| size | about 32,000 cells (ceiling 64,000) | 37,118 cells after synthesis, 34,626 logic cells, 50,518 placed (sign-off) | 37,093 after synthesis, 50,560 placed (sign-off) |
 | outline | near 3:2 at 53% utilization | 2,347.20 x 1,576.26 um die (goal met, sign-off), 54.0% on the plan's basis (`floorplan_figures`) | same |
-| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | LVS clean, no antenna violation, routing 6 of 6 (sign-off); DRC: see Status | LVS clean, no antenna violation, routing 6 of 6 (sign-off); DRC: see Status |
-| IR drop | at most 3% per rail | 0.14% (1.46 mV, VSS) at slow, VDD 0.10% (sign-off's `ir` files) | 0.14% (1.47 mV, VSS) at slow, VDD 0.10% (sign-off's `ir` files) |
-| power | workload at the slow corner | 37.2 mW (sign-off's `ir` files) | 37.2 mW (sign-off's `ir` files) |
+| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | DRC 0 over the kit's 862 rules, the extra ones included; LVS clean, no antenna violation (sign-off) | DRC 0, LVS clean, no antenna violation (sign-off) |
+| IR drop | at most 3% per rail | 0.135% (1.46 mV) at slow (sign-off) | 0.136% (1.47 mV) at slow (sign-off) |
+| power | workload at the slow corner | 37.24 mW (sign-off) | 37.24 mW (sign-off) |
 | scan | shift at 25 MHz on eight chains | shift simulation passes on all 8 chains (`scan_shift`) | passes on all 8 chains |
 | clock gating | at least 90% of flops gated | 96.4% (5,161 of 5,355, `gating_ratio`) | 96.4% (5,162 of 5,356) |
 | idle power | at most 15% of the workload's, slow corner | 14.13% (3.36 of 23.75 mW, `idle_power`); 14.34% typical, 14.47% fast | 14.13% (3.36 of 23.76 mW); 14.34% typical, 14.46% fast |
 | four-state reset | control outputs known after both resets | `reset_xcheck` passes (RTL) | - |
-| ECO | at most 150 cells added and 400 moved, clock tree and macros frozen | | frozen passes (sign-off, 6 of 6); 28 cells added and 8 removed by the ECO script, 1 delay cell by the hold closure; the goals' count is in the record run |
+| ECO | at most 150 cells added and 400 moved, clock tree and macros frozen | | 45 added, 12 removed, 7 resized, 2 moved against the closed base; frozen passes (sign-off) |
 
 ## Status
 
-The record runs of both revisions (`signoff run signoff/asd_top.toml
---record -j 6`, and the same with `-D variant=eco`, at commit 30b835d) were
-still in sign-off's DRC with the kit's extra rules, 80 minutes in, when this
-was written. Every other check of the base had passed (lock, rebuilt, design,
-size, structure, equiv, placement, crossings, antenna, bench, grid, coverage,
-routing, electrical, parasitics, slack, corners, clocks, constrained,
-exceptions, sdc, rtl, power, lvs, macros, ir, gatesim, mutants), and every
-one of the ECO's that had finished (frozen among them). Neither revision is
-signed off until its record run ends with SIGNOFF PASS.
+Both revisions are signed off: the record runs (`signoff run
+signoff/asd_top.toml --record -j 6`, and the same with `-D variant=eco`, at
+commit 30b835d) ended SIGNOFF PASS, the base with 30 checks passed, the ECO
+with 31 (`runs/release_1.0.2_signoff.txt`). Their figures are in
+`runs/signoff.csv`. Nothing is open in `signoff/pending`.
 
 Done for this release: the RTL mend with its review (`doc/design_review.rst`,
 Core reset) and its tests (`tb/README.rst`); the base rebuilt from an empty
@@ -143,9 +140,9 @@ Weaknesses, listed:
 - The timing models match flat timing exactly for the specification's
   drivers (`sg13g2_buf_4`) and loads; a top with other drivers must time the
   block flat (`runs/views_models.rst`).
-- Sign-off checked no metal density (its own note), and its DRC leaves the
-  kit's extra rules out for over 10,000 cells, as in every run since release
-  1.0.
+- Sign-off checked no metal density (its own note). Its DRC ran the kit's
+  extra rules in these record runs (about two hours for the longest deck);
+  a `--release` run of over 10,000 cells leaves them out.
 - `.ci/run` itself was not run on these commits.
 
 Run records: `runs/release_1.0.2.rst`, `runs/release_1.1.rst` and

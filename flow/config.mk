@@ -67,16 +67,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too, so leaves take eight sinks at most. On r13's
-# placement the stock builder's dummy loads (419 inverters with no output), buf_8 at every level
-# and a repeater every 100 um took 8.2 mW of clock power at the slow corner. Leaves and trunks of
-# buf_4, a repeater every 400 um and clusters of 80 um took 4.5 mW on the same placement; a buf_4
-# root put the gated trees 0.5 ns later and left 2.5 ns of hold that repair could not mend.
-# Without insertion-delay balancing the gates are clocked early, as the plan wants.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 80 -distance_between_buffers 400 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -tree_buf sg13g2_buf_4 -root_buf sg13g2_buf_8 \
-  -sink_clustering_buffer sg13g2_buf_4 -no_insertion_delay -dont_use_dummy_load
+# The kit's fanout limit of 8 binds the tree too, so leaves take eight sinks at most. Stock
+# settings built the whole tree of buf_16 and added 156 delay buffers ahead of the clock gates
+# and macros, which kept 5.9 mW of clock power running while the block idled in run 3. With
+# buf_8 and no insertion-delay balancing the gates are clocked early, as the plan wants, and a
+# trial tree on the run 3 placement idled at 10.6% of the workload's power with fewer setup
+# misses before repair (5 against 437).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -buf_list sg13g2_buf_8 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ASD_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -92,7 +90,6 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ASD_ROOT)/flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(ASD_ROOT)/flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ASD_ROOT)/flow/post_grt.tcl
 
 # Finishing

@@ -82,7 +82,13 @@ proc eco_move_loads {from to} {
 }
 
 # Input stage: close on TLAST
-set tlast [[[[ord::get_db_block] findInst input7040] findITerm X] getNet]
+# TLAST is taken after the port's input buffer, whose name the flow gives by count.
+set tlast ""
+foreach iterm [[[[ord::get_db_block] findBTerm s_axis_tlast] getNet] getITerms] {
+  set buffer_out [[$iterm getInst] findITerm X]
+  if {$buffer_out ne "NULL"} { lappend tlast [$buffer_out getNet] }
+}
+if {[llength $tlast] != 1} { error "ECO: s_axis_tlast has [llength $tlast] input buffers, not one" }
 set close [eco_net {u_input/close}]
 set close_eco [eco_new_net u_input/eco_close]
 eco_move_loads $close $close_eco

@@ -30,8 +30,8 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macros.tcl ro
   fastroute.tcl unit_report.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_chains.tcl timing_report.tcl)
 CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl pre_grt.tcl post_grt.tcl)
-REPAIR_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl pre_grt.tcl route_extract.tcl post_route_repair.tcl)
+ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl post_grt.tcl)
+REPAIR_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl route_extract.tcl post_route_repair.tcl)
 
 define flow_stamp
 	@mkdir -p $(FLOW_STAMPS)
@@ -149,19 +149,18 @@ ECO_ORFS = cd $(ECO_WORK) && taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-dire
   WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_WORK)/reports \
   LOG_DIR=$(ECO_WORK)/logs OBJECTS_DIR=$(ECO_WORK)/objects NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
-ECO_INPUTS = $(wildcard $(FLOW_ROOT)/eco/*.patch) $(FLOW_ROOT)/flow/eco_edit.tcl \
-  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/pre_grt.tcl $(FLOW_ROOT)/flow/route_extract.tcl \
-  $(FLOW_ROOT)/flow/config.mk \
+# Of the patches only the RTL's reaches the layout: the bench, model and document patches do not.
+ECO_INPUTS = $(FLOW_ROOT)/eco/rtl.patch $(FLOW_ROOT)/flow/eco_edit.tcl \
+  $(FLOW_ROOT)/flow/post_route_repair.tcl $(FLOW_ROOT)/flow/route_extract.tcl $(FLOW_ROOT)/flow/config.mk \
   $(FLOW_ROOT)/flow/flow.mk
 
 .PHONY: eco eco-synth
 
 # Setup margin of both ECO rounds. Without one, run 7's second round read +0.140 ns on the paths
 # through the change and sign-off read -0.208 ns, since the buffers that it added were timed on
-# placement estimates. The base's own repair keeps 0.3 ns: with the ECO's rounds at 0.1, run r16
-# signed off at +0.121 ns on a path from a lane's result_valid through the changed start decision
-# to the channel C address, and at 0.3 the same base gave +0.256 ns with 38 cells added.
-ECO_SETUP_MARGIN = 0.3
+# placement estimates. The base's in-session worst setup slack was 0.185 ns, so the margin
+# reaches only paths through the change.
+ECO_SETUP_MARGIN = 0.1
 
 $(ECO_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
 	@mkdir -p $(ECO_STAMPS)

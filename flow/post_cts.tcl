@@ -4,8 +4,7 @@
 # their driver are moved to a buffer of their own at their centre, eight at most to a buffer.
 # They are grouped by 150 um tiles first: a net's far loads can lie on both sides of its driver,
 # and one buffer between two such clusters left 600 um of wire on each side (291 ps of clock
-# slew at the typical corner in run 7's first build). A buf_4 serves: its load is eight clock
-# pins or fewer close by.
+# slew at the typical corner in run 7's first build).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set far_limit [expr {200 * $dbu}]
@@ -43,7 +42,7 @@ foreach net_name [lsort [dict keys $clock_nets]] {
         incr sum_y [lindex $load 1]
       }
       set count [llength $group]
-      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {lindex $load 2}] \
+      insert_buffer -net $net -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {lindex $load 2}] \
         -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
         -buffer_name clkbuf_far_$branch -net_name clknet_far_$branch
       incr branch
@@ -52,77 +51,14 @@ foreach net_name [lsort [dict keys $clock_nets]] {
 }
 puts "post-CTS: $branch buffers for clock loads farther than 200 um from their driver"
 
-# Clock fanout
-# With a repeater every 400 um the builder joins short branches at the root of a gate's tree, and
-# seven roots drove 16 or 32 loads in run r15, against the kit's fanout limit of 8. The loads of
-# such a buffer are halved along their longer span until eight or fewer remain, and each group
-# gets a buffer at its centre.
-proc split_loads {loads} {
-  if {[llength $loads] <= 8} { return [list $loads] }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis [lsort -index 3 $loads]]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]
-}
-
-set fanout_buffers 0
-foreach cell [get_cells -quiet clkbuf_*] {
-  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $pins] <= 8} continue
-  set loads {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend loads [list $x $y $pin [get_full_name $pin]]
-  }
-  foreach group [split_loads $loads] {
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 0]
-      incr sum_y [lindex $load 1]
-    }
-    set count [llength $group]
-    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {lindex $load 2}] \
-      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-      -buffer_name clkbuf_fanout_$fanout_buffers -net_name clknet_fanout_$fanout_buffers
-    incr fanout_buffers
-  }
-}
-puts "post-CTS: $fanout_buffers buffers for clock buffers over a fanout of 8"
-
-# Leaf buffers
-# The tree builder gives its last level the root buffer, buf_8, which drives at most eight clock
-# pins within 80 um (about 35 fF). A buf_4 serves that load at half the input capacitance, and
-# switches at every edge of its branch: 790 such leaves drove 3,910 flip-flops in a trial tree on
-# r13's placement.
-set leaves 0
-foreach cell [get_cells -quiet clkbuf_*] {
-  if {[get_property $cell ref_name] ne "sg13g2_buf_8"} continue
-  set out_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  set loads [get_pins -quiet -of_objects $out_net -filter "direction == input"]
-  set leaf [expr {[llength $loads] > 0 && [llength $loads] <= 8}]
-  foreach load $loads {
-    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $load] ref_name]]} { set leaf 0 }
-  }
-  if {$leaf} {
-    replace_cell $cell sg13g2_buf_4
-    incr leaves
-  }
-}
-puts "post-CTS: $leaves leaf buffers of buf_8 replaced by buf_4"
-
 # Early leaves
 # The tree is built without insertion-delay balancing, which saves the 156 delay buffers that ran
 # while the block idled in run 3, so registers behind the root gates are clocked about 1.9 ns
 # after the free-running ones and the local gates. Each tree leaf whose registers (through any
-# local gate) arrive more than 0.25 ns before the clock's mean gets one delay cell in each of two
-# passes, about 0.6 ns (dlygate4sd3) or 0.3 ns (dlygate4sd1) at the slow corner. A delay cell goes
-# behind a clock gate wherever it can, and a free-running register that is not on a port path
-# stays early, so that almost no delay cell runs while the block idles.
+# local gate) arrive more than 0.25 ns before the clock's mean gets one delay cell ahead of its
+# buffer in each of two passes, about 0.6 ns (dlygate4sd3) or 0.3 ns (dlygate4sd1) at the slow
+# corner. Run r09 has 591 such cells, 148 of them ahead of the gates, which run while the block
+# idles: far cheaper than a balanced tree of buffers.
 if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -133,8 +69,7 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       set port [get_property $pin lib_pin_name]
-      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_buf* $master]
-          || [string match sg13g2_dlygate* $master]} {
+      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_buf* $master]} {
         set out [get_pins -of_objects $cell -filter "direction == output"]
         lappend arrivals {*}[register_arrivals [get_nets -of_objects $out]]
       } elseif {$port eq "CLK" && [string match sg13g2_*df* $master]} {
@@ -168,62 +103,6 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
     incr ::delay_cells
   }
 
-  # Behind a clock gate
-  # An early gate is delayed at its output, ahead of all its loads, so that the delay cell stops
-  # with the gate while the block idles. Ahead of the gate it ran at every edge: 125 such cells
-  # took 0.54 mW of the idle block at the slow corner on r13's clock tree database.
-  proc delay_gate {gate deficit} {
-    set master [expr {$deficit >= 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-    if {$deficit < 0.2} return
-    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
-    insert_buffer -net $net -load_pins $loads -buffer_cell $master \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clkdly_$::delay_cells -net_name clknet_dly_$::delay_cells
-    incr ::delay_cells
-  }
-
-  # Free-running registers
-  # A register ahead of every clock gate is delayed only where it sits on a port path, whose
-  # arrival must stay within 0.5 ns of the mean. Anywhere else a delay cell there runs while the
-  # block idles: 86 such cells took 0.35 mW in a trial tree on r13's placement.
-  set ::free_flops [dict create]
-  set todo [lmap port {clk hclk} {get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]}]
-  while {[llength $todo] > 0} {
-    set todo [lassign $todo net]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[string match sg13g2_*df* $master]} {
-        dict set ::free_flops [get_full_name $cell] 1
-      } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
-        lappend todo [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      }
-    }
-  }
-  # Every port but the clocks, enables and resets counts, the scan chains' ends too: sign-off
-  # times scan_in to a chain's first register (u_cdc/write_gray[1] on hclk, 0.51 ns early in a
-  # trial tree when it was left out).
-  set ::port_registers [dict create]
-  set test_ports [get_ports {scan_en test_mode rst_n hresetn}]
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[lsearch -exact $test_ports $port] < 0} { lappend inputs $port }
-  }
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
-    dict set ::port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-  }
-  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-    dict set ::port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-  }
-  puts "post-CTS: [dict size $::free_flops] free-running registers, [dict size $::port_registers] port registers"
-
-  proc held_early {pin} {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    expr {[dict exists $::free_flops $name] && ![dict exists $::port_registers $name]}
-  }
-
   set ::delay_cells 0
   foreach clock {clk hclk} {
     set all_arrivals {}
@@ -244,13 +123,10 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
         set sinks {}
         set leaf 1
         foreach load [get_pins -quiet -of_objects $out_net -filter "direction == input"] {
-          set load_master [get_property [get_cells -of_objects $load] ref_name]
-          if {[string match sg13g2_buf* $load_master] || [string match sg13g2_slgcp* $load_master]} {
+          if {[string match sg13g2_buf* [get_property [get_cells -of_objects $load] ref_name]]} {
             set leaf 0
-          }
-          if {![string match sg13g2_buf* $load_master]} {
+          } else {
             lappend sinks $load
-            if {[string match sg13g2_*df* $load_master] && [held_early $load]} { set leaf 0 }
           }
         }
 
@@ -267,20 +143,16 @@ if {![info exists ::env(ASD_LEAF_DELAY)] || $::env(ASD_LEAF_DELAY)} {
         } else {
           foreach sink $sinks {
             set master [get_property [get_cells -of_objects $sink] ref_name]
-            if {[string match sg13g2_slgcp* $master] || [string match sg13g2_dlygate* $master]} {
+            if {[string match sg13g2_slgcp* $master]} {
               set out [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"]
               set arrivals [register_arrivals [get_nets -of_objects $out]]
-            } elseif {[string match sg13g2_*df* $master] && ![held_early $sink]} {
+            } elseif {[string match sg13g2_*df* $master]} {
               set arrivals [list [get_property $sink arrival_max_rise]]
             } else {
               continue
             }
             if {[llength $arrivals] > 0 && $target - [mean $arrivals] > 0.25} {
-              if {[string match sg13g2_slgcp* $master]} {
-                delay_gate [get_cells -of_objects $sink] [expr {$target - [mean $arrivals]}]
-              } else {
-                delay_chain $sink [expr {$target - [mean $arrivals]}]
-              }
+              delay_chain $sink [expr {$target - [mean $arrivals]}]
             }
           }
         }

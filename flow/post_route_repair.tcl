@@ -61,7 +61,6 @@ corner_spef $route_spef 1.12 $::env(RESULTS_DIR)/repair_slow.spef
 corner_spef $route_spef 0.88 $::env(RESULTS_DIR)/repair_fast.spef
 
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # The ECO's netlist change comes ahead of the parasitics: made after them, it left the estimator

@@ -49,7 +49,9 @@ module asd_ahb (
   assign accepted = start && link_up && (hsize == 3'b010) && (haddr[1:0] == 2'b00) && in_map;
 
   // Crossing writes
-  assign push = link_up && (write_phase || (read_push && room_one));
+  // A write's room was checked when its address phase was accepted, so its data phase pushes it
+  // even if the link has dropped since: it ends with OKAY and must take effect.
+  assign push = write_phase || (link_up && read_push && room_one);
   assign push_write = write_phase;
   assign push_addr = phase_addr;
   assign push_wdata = hwdata;

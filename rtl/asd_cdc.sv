@@ -2,8 +2,13 @@
 // through a four-entry FIFO with Gray pointers, and a read returns its data in
 // a core-side register announced by a toggle. The core side owns the link: after
 // its own reset, or after an AHB reset once the command in progress is done, it
-// clears its side and raises core_ready, and the AHB side answers with
-// ahb_ready. Each domain learns of the other's reset only through these flags.
+// raises core_ready, and the AHB side answers with ahb_ready. Each domain learns
+// of the other's reset only through these flags.
+//
+// The FIFO, its pointers and the command register follow the AHB reset alone, so
+// writes that the AHB side has answered with OKAY outlast a core reset. Once the
+// core is out of reset it takes those writes and drops a read that was waiting,
+// which the AHB side has answered with ERROR, before it raises core_ready again.
 //
 // The registers see one command at a time on cmd_valid, held with cmd_write,
 // cmd_addr and cmd_wdata until cmd_ready. Commands come in AHB order, and a
@@ -13,6 +18,8 @@ module asd_cdc (
   input  logic        ahb_rst_n,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        port_rst_n,
+  input  logic        link_rst_n,
   input  logic        scan_en,
 
   // AHB side
@@ -84,8 +91,8 @@ module asd_cdc (
   );
 
   // Link and write pointer
-  // While the core is not ready the write pointer is held at zero, which also
-  // drops posted writes that the core has not taken.
+  // ahb_ready stays up for the cycle of a last write pushed after the link dropped, so the clk
+  // side sees the final pointer before it sees ahb_ready fall.
   logic [2:0] write_binary;
   logic [2:0] used;
 
@@ -100,10 +107,8 @@ module asd_cdc (
       ahb_ready <= 1'b0;
       write_gray <= '0;
     end else begin
-      ahb_ready <= core_ready_sync;
-      if (!core_ready_sync) begin
-        write_gray <= '0;
-      end else if (push) begin
+      ahb_ready <= core_ready_sync || (push && push_write);
+      if (push) begin
         write_gray <= to_gray(write_binary + 3'd1);
       end
     end
@@ -157,11 +162,12 @@ module asd_cdc (
   logic [2:0] write_gray_sync;
   logic [2:0] write_gray_seen;
   logic       ahb_ready_sync;
+  logic       ahb_ready_seen;
 
   for (genvar i = 0; i < 3; i++) begin : g_write_pointer_sync
     sync_cell u_sync (
       .clk      (clk),
-      .rst_n    (core_rst_n),
+      .rst_n    (link_rst_n),
       .data_in  (write_gray[i]),
       .data_out (write_gray_sync[i])
     );
@@ -178,67 +184,119 @@ module asd_cdc (
 
   // The write pointer passes one register more than ahb_ready for the same
   // reason as the toggle: an AHB reset clears the pointer in one step, and
-  // that step must not be read as new commands.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // that step must not be read as new commands. ahb_ready_seen has the
+  // pointer's depth: the AHB side pushes nothing for a cycle before it drops
+  // ahb_ready, so once ahb_ready_seen is low the pointer seen here is final.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       write_gray_seen <= '0;
     end else begin
       write_gray_seen <= write_gray_sync;
     end
   end
 
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ahb_ready_seen <= 1'b1;
+    end else begin
+      ahb_ready_seen <= ahb_ready_sync;
+    end
+  end
+
   // Link states
-  // core_ready link_up_core
-  //     0          0        down, side clear, wait for ahb_ready low
-  //     1          0        requested, wait for ahb_ready high
-  //     1          1        up
-  //     0          1        draining after the AHB side left
+  // core_up link_up_core
+  //    0         0        down: take the held writes, then wait for ahb_ready low
+  //    1         0        requested, wait for ahb_ready high
+  //    1         1        up
+  //    0         1        draining after the AHB side left
+  logic       cmd_held;
+  logic       core_up;
+  logic       core_up_next;
+  logic       core_live;
   logic       link_up_core;
+  logic       link_up_next;
   logic       read_pending;
   logic       drained;
+  logic       held_empty;
   logic       clear;
+  logic       pop_live;
+  logic       pop_held;
   logic       pop;
+  logic       discard;
   logic       take;
   logic [2:0] read_binary;
 
   assign read_binary = to_binary(read_gray);
   assign take = cmd_valid && cmd_ready;
-  assign drained = !cmd_valid && !read_pending;
-  assign clear = link_up_core && !(core_ready && ahb_ready_sync) && drained;
-  assign pop = core_ready && link_up_core && ahb_ready_sync && (write_gray_seen != read_gray)
-            && (!cmd_valid || cmd_ready);
+  assign drained = !cmd_held && !read_pending;
+  assign held_empty = (write_gray_seen == read_gray) && !cmd_held;
+  assign clear = link_up_core && !(core_up && ahb_ready_sync) && drained;
+  assign pop_live = core_up && link_up_core && ahb_ready_sync && (write_gray_seen != read_gray)
+                 && (!cmd_held || take);
+  assign pop_held = core_live && !core_up && (write_gray_seen != read_gray) && (!cmd_held || take);
+  assign pop = pop_live || pop_held;
+
+  // A read still held while the link is down was answered with ERROR on the
+  // AHB side, so it is dropped rather than offered.
+  assign discard = cmd_held && !cmd_write && !core_up;
+  assign cmd_valid = cmd_held && core_live && !discard;
+
+  always_comb begin
+    core_up_next = core_up;
+    link_up_next = link_up_core;
+    case ({core_up, link_up_core})
+      2'b00: core_up_next = !ahb_ready_seen && held_empty;
+      2'b10: link_up_next = ahb_ready_sync;
+      2'b11: begin
+        core_up_next = ahb_ready_sync;
+        link_up_next = ahb_ready_sync || !drained;
+      end
+      2'b01: link_up_next = !drained;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_ready <= 1'b0;
+      core_up <= 1'b0;
+      core_live <= 1'b0;
       link_up_core <= 1'b0;
-      read_gray <= '0;
-      cmd_valid <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      case ({core_ready, link_up_core})
-        2'b00: core_ready <= !ahb_ready_sync;
-        2'b10: link_up_core <= ahb_ready_sync;
-        2'b11: begin
-          core_ready <= ahb_ready_sync;
-          link_up_core <= ahb_ready_sync || !drained;
-        end
-        2'b01: link_up_core <= !drained;
-      endcase
-
-      if (clear) begin
-        read_gray <= '0;
-      end else if (pop) begin
-        read_gray <= to_gray(read_binary + 3'd1);
-      end
-
-      cmd_valid <= pop || (cmd_valid && !cmd_ready);
+      core_up <= core_up_next;
+      core_live <= 1'b1;
+      link_up_core <= link_up_next;
 
       if (rsp_valid) begin
         read_pending <= 1'b0;
       end else if (take && !cmd_write) begin
         read_pending <= 1'b1;
       end
+    end
+  end
+
+  // core_ready copies core_up for the AHB side, and drops as soon as rst_n
+  // falls, a cycle before the core enters reset.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_up_next;
+    end
+  end
+
+  // Read pointer and held command
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      read_gray <= '0;
+      cmd_held <= 1'b0;
+    end else begin
+      if (clear) begin
+        read_gray <= '0;
+      end else if (pop) begin
+        read_gray <= to_gray(read_binary + 3'd1);
+      end
+
+      cmd_held <= pop || (cmd_held && !take && !discard);
     end
   end
 

@@ -38,6 +38,9 @@ module asd_coef_mem (
   assign host_write_now = host_req && host_write;
 
   // Channel registers. An address only moves when its own channel is accessed.
+  // The enables and writes have no reset, because a reset's assertion must not change a macro's
+  // pins between edges or cut short a host write already on its way. Their inputs are held at 0
+  // in reset, so they are 0 from the second edge of a reset on.
   logic [1:0] channel_a_enable;
   logic [1:0] channel_b_enable;
   logic       channel_c_enable;
@@ -48,22 +51,13 @@ module asd_coef_mem (
   logic [8:0] channel_b_address;
   logic [8:0] channel_c_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      channel_a_enable <= 2'b00;
-      channel_b_enable <= 2'b00;
-      channel_c_enable <= 1'b0;
-      channel_a_write  <= 1'b0;
-      channel_b_write  <= 1'b0;
-      channel_c_write  <= 1'b0;
-    end else begin
-      channel_a_enable <= macro_next[1:0];
-      channel_b_enable <= macro_next[3:2];
-      channel_c_enable <= macro_next[4];
-      channel_a_write  <= host_write_now && (|macro_next[1:0]);
-      channel_b_write  <= host_write_now && (|macro_next[3:2]);
-      channel_c_write  <= host_write_now && macro_next[4];
-    end
+  always_ff @(posedge clk) begin
+    channel_a_enable <= macro_next[1:0];
+    channel_b_enable <= macro_next[3:2];
+    channel_c_enable <= macro_next[4];
+    channel_a_write  <= host_write_now && (|macro_next[1:0]);
+    channel_b_write  <= host_write_now && (|macro_next[3:2]);
+    channel_c_write  <= host_write_now && macro_next[4];
   end
 
   always_ff @(posedge clk) begin

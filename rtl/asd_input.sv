@@ -9,6 +9,7 @@ module asd_input #(
 ) (
   input  logic               clk,
   input  logic               core_rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
 
   input  logic [15:0]        s_axis_tdata,
@@ -83,6 +84,7 @@ module asd_input #(
   logic                 write_half;
 
   // Beat decisions
+  logic ready;
   logic accept;
   logic take;
   logic pixel_end;
@@ -90,7 +92,7 @@ module asd_input #(
   logic close;
   logic drop;
 
-  assign accept = s_axis_tvalid && s_axis_tready;
+  assign accept = s_axis_tvalid && ready;
   assign take = accept && (line_take || (at_boundary && enable_q));
   assign pixel_end = (band == 7'd127) || s_axis_tlast;
   assign lane_last = (lane == LANE_BITS'(LANES - 1));
@@ -115,15 +117,25 @@ module asd_input #(
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
       enable_q <= 1'b0;
       at_boundary <= 1'b0;
       line_take <= 1'b0;
     end else begin
-      s_axis_tready <= !blocked_next;
+      ready <= !blocked_next;
       enable_q <= enable;
       at_boundary <= at_boundary_next;
       line_take <= line_take_next;
+    end
+  end
+
+  // Port copy of ready
+  // It drops as soon as rst_n falls, a cycle before the stage itself enters reset.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= !blocked_next;
     end
   end
 
@@ -209,11 +221,14 @@ module asd_input #(
   always_ff @(posedge pipe_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage1_valid <= 1'b0;
-      mean_rd_en <= 1'b0;
     end else begin
       stage1_valid <= take;
-      mean_rd_en <= take;
     end
+  end
+
+  // The mean macro's enable is cleared at a clock edge, never by the reset's assertion.
+  always_ff @(posedge clk) begin
+    mean_rd_en <= core_rst_n && take;
   end
 
   always_ff @(posedge pipe_clk) begin

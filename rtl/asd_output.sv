@@ -4,6 +4,7 @@
 module asd_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        word_valid,
@@ -22,6 +23,7 @@ module asd_output (
 
   // Entries
   logic        head_valid;
+  logic        port_valid;
   logic        head_last;
   logic [31:0] head;
   logic        tail_valid;
@@ -53,6 +55,16 @@ module asd_output (
     end
   end
 
+  // Port copy of head_valid
+  // It drops as soon as rst_n falls, a cycle before the rest of the unit enters reset.
+  always_ff @(posedge buffer_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      port_valid <= 1'b0;
+    end else if (head_load) begin
+      port_valid <= tail_valid || push;
+    end
+  end
+
   // TLAST is a control output, so it has a known value from reset on
   always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,7 +82,7 @@ module asd_output (
     end
   end
 
-  assign m_axis_tvalid = head_valid;
+  assign m_axis_tvalid = port_valid;
   assign m_axis_tdata  = head;
   assign m_axis_tlast  = head_last;
   assign empty         = !head_valid && !tail_valid;

@@ -167,12 +167,14 @@ module asd_regs #(
 
   clock_gate u_staging_gate (
     .clk         (clk),
-    .enable      (staging_write),
+    .enable      (staging_write || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );
 
-  always_ff @(posedge staging_clk or negedge core_rst_n) begin
+  // Cleared at the first edge of a reset, not at its assertion, because a high-half write taken
+  // at the edge before still takes the staged low half into the macro at that first edge.
+  always_ff @(posedge staging_clk) begin
     if (!core_rst_n) begin
       coef_staging <= '0;
     end else begin
@@ -198,15 +200,24 @@ module asd_regs #(
     coef_host_write <= cmd_write;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Macro requests
+  // A synchronous clear, so that a table write taken just before the core reset still reaches
+  // the macro at the next edge and the macro's pins never change between edges.
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       mean_host_req <= 1'b0;
       coef_host_req <= 1'b0;
-      busy <= 1'b0;
-      coef_read <= 1'b0;
     end else begin
       mean_host_req <= memory_access && idle && is_mean;
       coef_host_req <= memory_access && idle && is_coef && !(cmd_write && !cmd_addr[2]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+      coef_read <= 1'b0;
+    end else begin
       if (memory_read) begin
         busy <= 1'b1;
         coef_read <= is_coef;

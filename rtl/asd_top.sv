@@ -38,21 +38,37 @@ module asd_top #(
   assign scan_out = 8'd0;
 
   // Resets
+  // The core's registers enter reset at the clk edge after rst_n falls, so that the macros' pins
+  // change only at clock edges. The stream ports' ready and valid and the crossing's core flag
+  // drop at once on port_rst_n. The crossing's clk side follows hresetn alone (link_rst_n), so
+  // that the writes it holds outlast a core reset.
   logic core_rst_n;
+  logic port_rst_n;
   logic ahb_rst_n;
+  logic link_rst_n;
 
   reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (port_rst_n),
+    .rst_edge_n (core_rst_n)
   );
 
   reset_sync u_ahb_reset (
-    .clk       (hclk),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (ahb_rst_n)
+    .clk        (hclk),
+    .rst_in_n   (hresetn),
+    .test_mode  (test_mode),
+    .rst_out_n  (ahb_rst_n),
+    .rst_edge_n ()
+  );
+
+  reset_sync u_link_reset (
+    .clk        (clk),
+    .rst_in_n   (hresetn),
+    .test_mode  (test_mode),
+    .rst_out_n  (),
+    .rst_edge_n (link_rst_n)
   );
 
   // Host access
@@ -103,6 +119,8 @@ module asd_top #(
     .ahb_rst_n  (ahb_rst_n),
     .clk        (clk),
     .core_rst_n (core_rst_n),
+    .port_rst_n (port_rst_n),
+    .link_rst_n (link_rst_n),
     .scan_en    (scan_en),
     .push       (push),
     .push_write (push_write),
@@ -211,6 +229,7 @@ module asd_top #(
   ) u_input (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -438,6 +457,7 @@ module asd_top #(
   asd_output u_output (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_data     (word_data),

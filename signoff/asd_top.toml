@@ -10,9 +10,11 @@ power_corner = "slow_1p08V_125C"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -61,11 +63,11 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through reset_sync"
+reason = "core reset pin, asserted asynchronously and released through reset_sync; a third stage without reset asserts the core's own reset at the next clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_ahb_reset.stage1", "u_ahb_reset.stage2"]
+to = ["u_ahb_reset.stage1", "u_ahb_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
 modes = ["func"]
-reason = "AHB reset pin, asserted asynchronously and released through reset_sync"
+reason = "AHB reset pin, released through reset_sync on hclk for the AHB side and on clk for the crossing's command FIFO"

@@ -15,7 +15,7 @@ include flow/flow.mk
 include flow/close.mk
 include eco/eco.mk
 
-.PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff
+.PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff antenna-fault
 .PHONY: views-base views-eco views-all signoff-base signoff-eco checks-both release release-base release-eco compare
 .PHONY: clock-figures
 
@@ -44,7 +44,18 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 # Each step runs in turn, and the count says how many ran and passed. The first failure stops
 # the rest, which count as not run.
-CI_STEPS = model bench coverage mutants place flow-check flow-check-fault early
+CI_STEPS = model bench coverage mutants antenna-fault place flow-check flow-check-fault early
+
+# The strict antenna check must fail on a gate under an unprotected Metal3 plate, and pass the same
+# gate with a diffusion joined on Metal1
+antenna-fault:
+	@mkdir -p $(BUILD)/checks/antenna-fault
+	$${PYTHON_EXE:-python3} scripts/antenna_fault_gds.py $(BUILD)/checks/antenna-fault/fault.gds
+	! scripts/antenna_strict.sh $(BUILD)/checks/antenna-fault/fault.gds $(BUILD)/checks/antenna-fault \
+	  > $(BUILD)/checks/antenna-fault/check.log
+	cat $(BUILD)/checks/antenna-fault/check.log
+	grep -q "FAIL: 1 of 1 gates over the limit" $(BUILD)/checks/antenna-fault/check.log
+	grep -q "gate (0.9,0;0.9,1;1.03,1;1.03,0): Ant.b_Metal3 ratio 3082$$" $(BUILD)/checks/antenna-fault/check.log
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \
@@ -61,6 +72,7 @@ ci:
 FINAL_ODB = $(CLOSED_ODB)
 
 checks: $(FINAL_ODB)
+	scripts/antenna_strict.sh $(FLOW_WORK)/close/results/6_final.gds $(BUILD)/checks/antenna-base
 	scripts/reset_xcheck.sh
 	scripts/scan_shift.sh $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.txt
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/gating_ratio.tcl
@@ -98,6 +110,7 @@ views: $(VIEW_ODB)
 ECO_ODB = $(ECO_CLOSED_ODB)
 
 checks-eco: $(ECO_ODB)
+	scripts/antenna_strict.sh $(ECO_WORK)/close/results/6_final.gds $(BUILD)/checks/antenna-eco
 	scripts/scan_shift.sh $(ECO_ODB) $(ECO_WORK)/reports/scan_chains.txt
 	CHECK_ODB=$(ECO_ODB) openroad -exit -no_init scripts/gating_ratio.tcl
 	CHECK_ODB=$(ECO_ODB) openroad -exit -no_init scripts/clock_skew.tcl

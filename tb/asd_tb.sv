@@ -717,6 +717,28 @@ module asd_tb;
     check_reg(ADDR_RESULTS, 32'(result_count - result_base));
   endtask
 
+  task automatic check_zero(logic [15:0] address, string name, string when);
+    logic [31:0] value;
+    read_reg(address, value);
+    if (value !== 32'h0) fail($sformatf("%s read %h %s, reset value 0", name, value, when));
+  endtask
+
+  // Reset values, read before any write. The first read is retried until the AHB port answers OKAY again.
+  task automatic check_reset_values(string when);
+    logic [31:0] value;
+    int          cycles;
+    first_access(1'b0, ADDR_CTRL, '0, 12, value, cycles);
+    if (value !== 32'h0) fail($sformatf("CTRL read %h %s, reset value 0", value, when));
+    read_status(value);
+    if (value !== STATUS_IDLE) fail($sformatf("STATUS read %h %s, expected IDLE alone", value, when));
+    check_zero(ADDR_SHIFT, "SHIFT", when);
+    check_zero(ADDR_THRESHOLD, "THRESHOLD", when);
+    check_zero(ADDR_MEAN_BANK, "MEAN_BANK", when);
+    check_zero(ADDR_DROPPED, "DROPPED", when);
+    check_zero(ADDR_GROUPS, "GROUPS", when);
+    check_zero(ADDR_RESULTS, "RESULTS", when);
+  endtask
+
   // Transfers are retried back to back until one ends with OKAY. Its address phase must come within the given cycles.
   task automatic first_access(bit write, logic [15:0] address, logic [31:0] data, int limit_cycles,
                               output logic [31:0] read_data, output int cycles);
@@ -930,7 +952,9 @@ module asd_tb;
     resets_applied++;
   endtask
 
-  // Both resets fall after time 0, so that every asynchronous reset sees an edge whatever the start state.
+  // Both reset pins fall after time 0, so that the synchronizers see an edge whatever the start state. A core
+  // register on a gated clock is cleared only by a fall of the synchronized reset, so with a start in which that
+  // is already low a two-state simulator leaves it at its start value.
   task automatic power_on();
     logic [31:0] value;
     int          cycles;
@@ -1248,7 +1272,7 @@ module asd_tb;
       for (int index = 0; index < count; index++) if (readback[index] !== landed[index]) misses++;
       if (misses < fewest) begin
         fewest = misses;
-        closest = landed;
+        foreach (landed[index]) closest[index] = landed[index];
       end
     end
 
@@ -1316,6 +1340,8 @@ module asd_tb;
     join
     check_reg(ADDR_THRESHOLD, 32'hA5C3_0001);
     check_reg(ADDR_CTRL, 32'h0);
+    check_zero(ADDR_SHIFT, "SHIFT", "after rst_n");
+    check_zero(ADDR_MEAN_BANK, "MEAN_BANK", "after rst_n");
     check_counters();
 
     // The rest of line 1 is dropped, line 2 must be right
@@ -1437,6 +1463,66 @@ module asd_tb;
     check_status(STATUS_IDLE, '1);
   endtask
 
+  // Every bit of SHIFT, THRESHOLD and MEAN_BANK is set, ENABLE and both sticky STATUS bits are set, the counters
+  // are above 0 and a COEF low half is staged when the reset falls. The reset comes while the pixels after a
+  // framing error stream in. The staged word is one that no case uses, so the loaded tables stay valid.
+  task automatic reset_with_registers_set(bit ahb);
+    int          word;
+    int          band;
+    logic [31:0] staged;
+    logic [31:0] high;
+    logic [31:0] value;
+    string       when;
+    if (dropped_expected == 0 || groups_expected == 0 || result_count == result_base)
+      fail("bench: counters must be above 0 before the reset");
+    check_counters();
+
+    // Configuration and staging register while idle
+    word = random_range(COEF_USED, COEF_WORDS - 1);
+    staged = random_word() | 32'h1;
+    high = random_word();
+    write_reg(ADDR_SHIFT, MASK_SHIFT);
+    write_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+    write_reg(ADDR_MEAN_BANK, 32'h1);
+    write_reg(ADDR_COEF + 16'(8 * word), staged);
+    check_reg(ADDR_SHIFT, MASK_SHIFT);
+    check_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+    check_reg(ADDR_MEAN_BANK, 32'h1);
+
+    // Enabled, a dropped write and a framing error
+    prime_and_enable();
+    write_reg(ADDR_THRESHOLD, 32'h0);
+    band = random_range(0, BANDS - 2);
+    for (int beat = 0; beat <= band; beat++) queue_beat(beat == band, 16'(random_word()));
+    wait_beats(beat_total, 4 * BANDS);
+    for (int beat = 0; beat < (lanes - 2) * BANDS; beat++) queue_beat(1'b0, 16'(random_word()));
+    check_status(STATUS_ACCESS_DROPPED | STATUS_FRAMING_ERROR, '1);
+    check_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+    check_reg(ADDR_CTRL, 32'h1);
+    check_counters();
+
+    // Reset at a random point
+    ahb_sync();
+    repeat (random_range(0, 200)) @(posedge clk);
+    #(real'(random_range(0, 15999)) / 1000.0);
+    $display("%s with every register set at clk cycle %0d, beat %0d of %0d", ahb ? "both resets" : "rst_n alone",
+             clk_cycle, beat_sent, beat_total);
+    apply_reset(1'b1, ahb);
+    when = ahb ? "after both resets with every register set" : "after rst_n with every register set";
+    check_reset_values(when);
+
+    // A high half alone now stores a low half of 0
+    write_reg(ADDR_COEF + 16'(8 * word + 4), high);
+    read_reg(ADDR_COEF + 16'(8 * word), value);
+    if (value !== 32'h0)
+      fail($sformatf("COEF word %0d low half read %h after a high-half write %s, staging register reset value 0",
+                     word, value, when));
+    check_reg(ADDR_COEF + 16'(8 * word + 4), high);
+    shadow_coef[word] = {high, 32'h0};
+    coef_known[word] = 1'b1;
+    wait_beats(beat_total, 4 * lanes * BANDS);
+  endtask
+
   task automatic test_reset_both();
     int          start;
     int          cycles;
@@ -1517,6 +1603,7 @@ module asd_tb;
       first_access(1'b0, ADDR_GROUPS, '0, 12, value, cycles);
       if (value !== 32'h0)
         fail($sformatf("GROUPS read %h after a reset %0d clk cycles from the group's last beat", value, offset));
+      check_reset_values($sformatf("after a reset %0d clk cycles from the group's last beat", offset));
       repeat (random_range(20, 200)) @(posedge clk);
       check_counters();
       check_status(STATUS_IDLE, '1);
@@ -1526,6 +1613,13 @@ module asd_tb;
     setup_case("short");
     prime_and_enable();
     run_case(4 * GROUP_CYCLES);
+
+    // rst_n alone, then both resets, each with every register away from its reset value
+    reset_with_registers_set(1'b0);
+    setup_case("short");
+    prime_and_enable();
+    run_case(4 * GROUP_CYCLES);
+    reset_with_registers_set(1'b1);
   endtask
 
   task automatic test_disable();

@@ -29,7 +29,7 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk \
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_replace.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl \
   fastroute.tcl unit_report.tcl)
 PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_chains.tcl timing_report.tcl)
-CTS_INPUTS = $(FLOW_ROOT)/flow/post_cts.tcl
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,post_cts.tcl diodes.tcl)
 ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl post_grt.tcl)
 REPAIR_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl route_extract.tcl post_route_repair.tcl)
 

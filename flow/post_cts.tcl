@@ -171,3 +171,6 @@ read_sdc $::env(ASD_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Antenna diodes at the macros, ahead of global routing
+source $::env(ASD_ROOT)/flow/diodes.tcl

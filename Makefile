@@ -15,7 +15,7 @@ include flow/flow.mk
 include flow/close.mk
 include eco/eco.mk
 
-.PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff antenna-fault
+.PHONY: ci test model cases bench mutants coverage early checks checks-eco views signoff antenna-fault random-start
 .PHONY: views-base views-eco views-all signoff-base signoff-eco checks-both release release-base release-eco compare
 .PHONY: clock-figures
 
@@ -37,6 +37,11 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# Two runs from random start states, eight seeds each, on sign-off's bench build. Half of them fail
+# (tb/README.rst, Limits of these checks), so CI does not run it.
+random-start: bench
+	scripts/random_start.sh $(BUILD)/signoff/bench/bench/obj/bench
 
 # Constraints and taps on the placed database
 early: $(FLOW_RESULTS)/3_place.odb

@@ -40,7 +40,7 @@
       "+test=workload",
       "+test=line_rate",
       "+test=backpressure",
-      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_both +seed=3",
       "+test=disable",

@@ -89,7 +89,7 @@ checks: $(FINAL_ODB)
 # model and SPEF for each corner, netlist and SDC of each mode. VIEW_RUN names the run in the
 # header of every written file.
 VIEW ?= base
-VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r20,r19)
+VIEW_RUN ?= $(if $(filter eco,$(VIEW)),r22,r21)
 VIEWS = $(CURDIR)/$(BUILD)/views/asd_top-$(VIEW)
 VIEW_ODB = $(CURDIR)/$(BUILD)/asd_top-$(VIEW)/close/results/6_final.odb
 VIEW_CPUS ?= 12-14

@@ -108,6 +108,15 @@ The abstract LEF obstructs Metal1 to TopMetal1 over the whole die, so the
 top routes nothing across the block below TopMetal2 and reaches the pins
 only from outside the die edge.
 
+The abstract LEF carries no antenna figures for the pins, so the top's
+router cannot judge a net into the block. Put a diode beside each of the
+block's input pins and beside each gate that its outputs drive, as the block
+does at its own SRAMs. Inside the block every SRAM input and every cell input
+on an SRAM output has an ``sg13g2_antennanp`` beside it, and
+``scripts/antenna_strict.sh`` checks each revision's GDS with a copy of the
+kit's antenna deck that counts a diffusion only at the layers where it is
+joined.
+
 Clocks and port timing
 ----------------------
 

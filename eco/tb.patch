@@ -1,35 +1,35 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -46,9 +46,10 @@
-                                  each of 16 cycles from the last beat of a group's pixels, with
-                                  ``hresetn`` at odd offsets and ``test_mode`` high in half of them,
-                                  GROUPS 0 at the first access and again later; then case short
--``+test=disable``                case short (filler with TLAST, DROPPED = 3), disable in
--                                 mid-line while IDLE is polled, then case clip with its own
--                                 settings
-+``+test=disable``                case short, disabled right after its partial line (11 results,
-+                                 TLAST on the last, DROPPED = 0); disable inside the partial
-+                                 group of an 11-pixel line while IDLE is polled; then case clip
-+                                 with its own settings after a line of one pixel
- ``+test=config_busy``            every configuration register, MEAN and both COEF halves written
-                                  while running and after disable while still busy: dropped,
-                                  ACCESS_DROPPED and its W1C; MEAN and COEF read 0 while busy
-@@ -57,12 +58,23 @@
- ``+test=coef_halves``            COEF staging in both orders, MEAN read-back, reserved bits,
-                                  read-only registers, ERROR on hsize 0, 1, 3 and unmapped
-                                  addresses, transfers to another slave
--``+test=framing``                case framing twice, the broken slot once in each buffer half;
--                                 FRAMING_ERROR sticky and its W1C
--``+test=partial``                case partial with random TREADY; after the first line only its
--                                 complete group may run
-+``+test=framing``                case framing twice, the broken slot once in each buffer half,
-+                                 the lanes after it empty; FRAMING_ERROR sticky and its W1C
-+``+test=partial``                case partial with random TREADY; the first line's last group is
-+                                 partial and runs without waiting for the next line; then lines
-+                                 of 1, 7, 8 and 9 pixels back to back while m_axis_tready stays
-+                                 low for 11,016 cycles from the first waiting result, the last
-+                                 group of one pixel delivered before the disable
- ================================ ===============================================================
+@@ -55,9 +55,10 @@
+                                              GROUPS 0 at the first access and again later, every reset value
+                                              after each; then case short, and ``rst_n`` alone and both
+                                              resets with every register set
+-``+test=disable``                            case short (filler with TLAST, DROPPED = 3), disable in
+-                                             mid-line while IDLE is polled, then case clip with its own
+-                                             settings
++``+test=disable``                            case short, disabled right after its partial line (11 results,
++                                             TLAST on the last, DROPPED = 0); disable inside the partial
++                                             group of an 11-pixel line while IDLE is polled; then case clip
++                                             with its own settings after a line of one pixel
+ ``+test=config_busy``                        every configuration register, MEAN and both COEF halves written
+                                              while running and after disable while still busy: dropped,
+                                              ACCESS_DROPPED and its W1C; MEAN and COEF read 0 while busy
+@@ -66,12 +67,23 @@
+ ``+test=coef_halves``                        COEF staging in both orders, MEAN read-back, reserved bits,
+                                              read-only registers, ERROR on hsize 0, 1, 3 and unmapped
+                                              addresses, transfers to another slave
+-``+test=framing``                            case framing twice, the broken slot once in each buffer half;
+-                                             FRAMING_ERROR sticky and its W1C
+-``+test=partial``                            case partial with random TREADY; after the first line only its
+-                                             complete group may run
++``+test=framing``                            case framing twice, the broken slot once in each buffer half,
++                                             the lanes after it empty; FRAMING_ERROR sticky and its W1C
++``+test=partial``                            case partial with random TREADY; the first line's last group is
++                                             partial and runs without waiting for the next line; then lines
++                                             of 1, 7, 8 and 9 pixels back to back while m_axis_tready stays
++                                             low for 11,016 cycles from the first waiting result, the last
++                                             group of one pixel delivered before the disable
+ ============================================ ===============================================================
  
 +One more run, ``+test=eco_lines``, sends lines of 1,020, 1,023 and 1 pixel cut
 +from the workload's pixels and checks each line's results (TLAST on the last,
@@ -39,9 +39,18 @@
 +``make -f eco/eco.mk eco-bench`` runs it. Its watchdog is 30 ms instead of
 +1.2 ms.
 +
- Result trace
+ Reset values
  ------------
  
+@@ -95,7 +107,7 @@
+ SHIFT           0x3F1F                                           0
+ THRESHOLD       0xFFFFFFFF                                       0
+ MEAN_BANK       1                                                0
+-DROPPED         3                                                0
++DROPPED         0, since case short drops no pixel               0
+ GROUPS          1                                                0
+ RESULTS         9                                                0
+ COEF staging    random nonzero low half                          low half 0 after a
 --- a/tb/asd_tb.sv
 +++ b/tb/asd_tb.sv
 @@ -57,8 +57,8 @@
@@ -55,7 +64,7 @@
    localparam int AHB_LOG = 16384;
    localparam int AHB_WAIT_LIMIT = 64;
    localparam real HCLK_PERIOD_NS = 16.0;
-@@ -873,9 +873,31 @@
+@@ -895,9 +895,31 @@
      expect_result({last, case_result[pixel][31:0]});
    endtask
  
@@ -88,7 +97,29 @@
    endtask
  
    function automatic int case_line_end(int lines);
-@@ -1304,8 +1326,9 @@
+@@ -1473,8 +1495,9 @@
+     logic [31:0] high;
+     logic [31:0] value;
+     string       when;
+-    if (dropped_expected == 0 || groups_expected == 0 || result_count == result_base)
+-      fail("bench: counters must be above 0 before the reset");
++    // Case short ends its line with a partial group here, so DROPPED stays 0
++    if (groups_expected == 0 || result_count == result_base)
++      fail("bench: GROUPS and RESULTS must be above 0 before the reset");
+     check_counters();
+ 
+     // Configuration and staging register while idle
+@@ -1495,6 +1518,9 @@
+     band = random_range(0, BANDS - 2);
+     for (int beat = 0; beat <= band; beat++) queue_beat(beat == band, 16'(random_word()));
+     wait_beats(beat_total, 4 * BANDS);
++
++    // The TLAST starts a partial group at once
++    groups_expected++;
+     for (int beat = 0; beat < (lanes - 2) * BANDS; beat++) queue_beat(1'b0, 16'(random_word()));
+     check_status(STATUS_ACCESS_DROPPED | STATUS_FRAMING_ERROR, '1);
+     check_reg(ADDR_THRESHOLD, 32'hFFFF_FFFF);
+@@ -1624,8 +1650,9 @@
  
    task automatic test_disable();
      longint      deadline;
@@ -99,7 +130,7 @@
      setup_case("short");
      prime_and_enable();
      expect_case_results(0, case_results);
-@@ -1317,14 +1340,12 @@
+@@ -1637,14 +1664,12 @@
      wait_idle(2 * GROUP_CYCLES);
      check_counters();
  
@@ -117,7 +148,7 @@
      set_enable(1'b0);
      write_reg(ADDR_SHIFT, ~case_config[0]);
      check_status(STATUS_ACCESS_DROPPED, STATUS_ACCESS_DROPPED | STATUS_IDLE);
-@@ -1340,10 +1361,11 @@
+@@ -1660,10 +1685,11 @@
      beat_gap = 0;
      check_counters();
  
@@ -131,7 +162,7 @@
    endtask
  
    task automatic test_config_busy();
-@@ -1444,7 +1466,7 @@
+@@ -1764,7 +1790,7 @@
        check_status(32'h0, STATUS_FRAMING_ERROR);
  
        // One group of other pixels moves the broken slot into the other buffer half
@@ -140,7 +171,7 @@
          read_case("workload");
          if (case_config[0] != shadow_config[0] || case_config[1] != shadow_config[1] ||
              case_config[2] != shadow_config[2])
-@@ -1505,26 +1527,49 @@
+@@ -1825,26 +1851,49 @@
    endtask
  
    task automatic test_partial();
@@ -198,7 +229,7 @@
      wait_idle(1000);
      check_counters();
    endtask
-@@ -1676,6 +1721,32 @@
+@@ -1996,6 +2045,32 @@
      ahb_sync();
    endtask
  
@@ -231,7 +262,7 @@
    // Main
  
    initial begin : main
-@@ -1695,7 +1766,7 @@
+@@ -2015,7 +2090,7 @@
  
      fork
        begin
@@ -240,7 +271,7 @@
          fail("watchdog: run did not finish");
        end
      join_none
-@@ -1713,6 +1784,7 @@
+@@ -2033,6 +2108,7 @@
      else if (test_name == "coef_halves") test_coef_halves();
      else if (test_name == "framing") test_framing();
      else if (test_name == "partial") test_partial();

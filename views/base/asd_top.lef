@@ -1,4 +1,4 @@
-# asd_top base r19, written by make views (flow/views.tcl)
+# asd_top base r21, written by make views (flow/views.tcl)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

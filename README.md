@@ -165,7 +165,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with numpy and pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: model tests, bench, coverage, mutants, the flow through placement, the floorplan check and its fault test, `signoff --early` on the placed database; it prints how many of its eight steps ran and passed |
+| `make test` | what CI runs: model tests, bench, coverage, mutants, the strict antenna check's fault test, the flow through placement, the floorplan check and its fault test, `signoff --early` on the placed database; it prints how many of its nine steps ran and passed |
+| `make random-start` | `reset_core` and `coef_halves` from random start states, seeds 1 to 8; a listed miss (8 of 16 fail, `tb/README.rst`) |
 | `make place`, `make cts`, `make route`, `make final` | the base flow to that stage, in `build/asd_top-base/` |
 | `make eco` | the ECO revision on the base's routed database, in `build/asd_top-eco/` |
 | `make close`, `make close-eco` | the hold closure of each revision on sign-off's terms (`flow/close.mk`), in `build/asd_top-<revision>/close/`; sign-off, the views and the own checks read its database |
@@ -212,7 +213,7 @@ this build with another, stage by stage (`scripts/compare_builds.sh`).
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and the floorplan, pin, grid, scan, clock, repair, ECO and view scripts |
 | `eco/` | the ECO revision as patches on a copy, and its make targets |
-| `scripts/` | the project's own checks: scan shift, four-state reset, gating ratio, idle power, floorplan figures, clock skew, sequencer loop, ECO paths, build comparison; the clock tree by level and its picture (`make clock-figures`); `libs.sh` lists each corner's Liberty files from `flow/config.mk` |
+| `scripts/` | the project's own checks: strict antenna check of the GDS, scan shift, four-state reset, gating ratio, idle power, floorplan figures, clock skew, sequencer loop, ECO paths, build comparison, random start states; the clock tree by level and its picture (`make clock-figures`); `libs.sh` lists each corner's Liberty files from `flow/config.mk` |
 | `signoff/` | sign-off configuration of both revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |

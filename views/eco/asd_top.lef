@@ -1,4 +1,4 @@
-# asd_top eco r20, written by make views (flow/views.tcl)
+# asd_top eco r22, written by make views (flow/views.tcl)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -68,8 +68,9 @@ flat timing by more than 0.1 ps, in r11 and r12 (release 1.0) all 46
 equal flat timing to the picosecond it prints at every corner
 (``runs/release_1.0_checks.txt``), in r13 and r14 (release 1.0.1) none is
 optimistic by more than 5 ps at any corner (``runs/release_1.0.1_checks.txt``),
-and in r19 and r20 (release 1.0.2) none is optimistic by more than 5 ps at any corner
-(``runs/release_1.0.2_checks.txt``). That holds for ``sg13g2_buf_4`` on the
+in r19 and r20 (release 1.0.2) none is optimistic by more than 5 ps at any corner
+(``runs/release_1.0.2_checks.txt``), and the same holds in r21 and r22
+(release 1.0.3, ``runs/release_1.0.3_checks.txt``). That holds for ``sg13g2_buf_4`` on the
 inputs only. With ``sg13g2_buf_1`` instead, the longest clock to output came
 out 48 ps short, and with ``sg13g2_buf_16`` hold was up to 12 ps optimistic
 (r09, fast corner). A top with other drivers on these pins should therefore
@@ -81,7 +82,7 @@ Outline, pins and supplies
 The die is 2,347.20 x 1,576.26 um (3,699,797 um2) and the core 2,308.80 x
 1,538.46 um, the same in both revisions. Pins sit on the die edge
 (``scripts/integration_figures.tcl`` on runs r11 and r12, and the same on r13,
-r14, r19 and r20):
+r14, r19, r20, r21 and r22):
 
 ====== ======= ===== ===========================================================
 edge   layer   pins  ports
@@ -97,8 +98,9 @@ height of the die, alternating at a pitch of 75.6 um: 31 VSS straps from
 x = 31.7 um and 30 VDD straps from x = 69.5 um. Each strap is a pin. The
 chip's TopMetal2 grid must run horizontally across the block and drop
 TopVia2 onto every strap it crosses. The block uses nothing above TopMetal1.
-Sign-off fed the block over these pins and read a static drop of 0.135%
-(1.46 mV) at the slow corner in r19 and 0.136% (1.47 mV) in r20 (release
+Sign-off fed the block over these pins and read a static drop of 0.131%
+(1.42 mV) at the slow corner in r21 and 0.132% (1.43 mV) in r22 (release
+1.0.3), 0.135% (1.46 mV) in r19 and 0.136% (1.47 mV) in r20 (release
 1.0.2), 0.146%
 (1.58 mV) in runs r13 and r14 (release 1.0.1), 0.142%
 (1.70 mV) at typical in the same runs, and 0.139% (1.50 mV) at slow and
@@ -126,17 +128,17 @@ delays (3.4 ns on pixels, 4.2 ns on results, 7.2 ns each way on AHB) are the
 specification's. The timing models carry the insertion delay in their arcs,
 so the top times its side of each budget from the clock at the block's
 ``clk`` and ``hclk`` pins. Insertion delay at the flip-flops' clock pins, in
-ns, without OCV (``scripts/clock_skew.tcl``, runs r19 and r20):
+ns, without OCV (``scripts/clock_skew.tcl``, runs r21 and r22):
 
 ======== ======= ======================= =======================
-corner   clock   r19 min / mean / max    r20 min / mean / max
+corner   clock   r21 min / mean / max    r22 min / mean / max
 ======== ======= ======================= =======================
-slow     clk     1.738 / 3.927 / 4.711   1.740 / 3.931 / 4.714
-slow     hclk    1.086 / 1.286 / 1.345   1.086 / 1.286 / 1.345
-typical  clk     1.075 / 2.457 / 2.952   1.077 / 2.459 / 2.954
-typical  hclk    0.666 / 0.799 / 0.835   0.667 / 0.799 / 0.835
-fast     clk     0.711 / 1.646 / 1.980   0.712 / 1.647 / 1.981
-fast     hclk    0.433 / 0.526 / 0.553   0.433 / 0.526 / 0.553
+slow     clk     1.755 / 3.971 / 4.756   1.753 / 3.972 / 4.772
+slow     hclk    1.076 / 1.279 / 1.339   1.076 / 1.279 / 1.339
+typical  clk     1.085 / 2.504 / 3.008   1.084 / 2.505 / 3.018
+typical  hclk    0.661 / 0.796 / 0.832   0.661 / 0.796 / 0.832
+fast     clk     0.716 / 1.689 / 2.036   0.715 / 1.690 / 2.043
+fast     hclk    0.430 / 0.525 / 0.552   0.430 / 0.524 / 0.552
 ======== ======= ======================= =======================
 
 The earliest clk register is the sequencer's ``u_seq/column[3]``, and the
@@ -162,7 +164,7 @@ each chain by location and writes its order, from ``scan_in`` to
 ``scan_out``, into ``build/asd_top-<revision>/reports/scan_chains.txt``.
 
 ======== ===== ========== ==========
-chain    clock r19 length r20 length
+chain    clock r21 length r22 length
 ======== ===== ========== ==========
 0        clk   728        728
 1        clk   728        729
@@ -184,21 +186,23 @@ Figures of each revision
 ------------------------
 
 ========================================= ======================= =======================
-figure                                    base, run r19           ECO, run r20
+figure                                    base, run r21           ECO, run r22
 ========================================= ======================= =======================
 verdict of the record run                 SIGNOFF PASS            SIGNOFF PASS
-setup slack, slow corner with OCV         +0.412 ns               +0.412 ns
-hold slack, slow and fast corners         +0.030 ns               +0.030 ns
-clock-pin slew at typical                 109 ps                  109 ps
-port-register spread from the mean        0.303 ns                0.313 ns
-workload power, slow                      37.24 mW                37.24 mW
-static IR drop, slow                      0.135%                  0.136%
-idle standard-cell power, slow corner     14.13% of busy          14.13% of busy
+setup slack, slow corner with OCV         +0.428 ns               +0.428 ns
+hold slack, slow and fast corners         +0.034 ns               +0.031 ns
+clock-pin slew at typical                 103 ps                  103 ps
+port-register spread from the mean        0.343 ns                0.334 ns
+workload power, slow                      37.30 mW                37.31 mW
+static IR drop, slow                      0.131%                  0.132%
+idle standard-cell power, slow corner     14.22% of busy          14.21% of busy
+gates over the antenna limit in the GDS   0                       0
 ========================================= ======================= =======================
 
 The sign-off figures are those of the record runs
-(``runs/release_1.0.2_signoff.txt``), the idle figures those of ``make
-checks-both`` on the closed databases (``runs/release_1.0.2_checks.txt``).
+(``runs/release_1.0.3_signoff.txt``), the idle and antenna figures those of
+``make checks`` and ``make checks-eco`` on the closed databases
+(``runs/release_1.0.3_checks.txt``).
 
 The sequencer loop
 ------------------
@@ -217,22 +221,25 @@ have nearly a full cycle. The workload's cycle-stamped result trace
 (``tests/cases/workload/trace.txt``) fixes this schedule, and the ECO revision
 keeps it cycle for cycle.
 
-In runs r19 and r20 (release 1.0.2) the loop's ends have these worst setup
+In runs r21 and r22 (release 1.0.3) the loop's ends have these worst setup
 slacks at the slow corner with OCV (``scripts/loop_slack.tcl`` on the closed
 databases, extraction scaled as sign-off scales it, with the Liberty files
-that the flow and sign-off read; ``runs/release_1.0.2_checks.txt``):
+that the flow and sign-off read; ``runs/release_1.0.3_checks.txt``):
 
 =========================================== ================ ================
-endpoints                                   r19              r20
+endpoints                                   r21              r22
 =========================================== ================ ================
-C0 and C1 enables and address (12 flops)    +0.430 ns        +0.588 ns
-C2 and C3 enables and address (12 flops)    +0.816 ns        +0.997 ns
-C4 enable and address (11 flops)            +1.078 ns        +1.263 ns
-first broadcast stage (33 flops)            +2.501 ns        +2.512 ns
-root gate enable, lanes                     +6.144 ns        +6.137 ns
-root gate enable, norm slices               +5.910 ns        +5.908 ns
-root gate enable, coefficient capture       +5.961 ns        +5.940 ns
+C0 and C1 enables and address (12 flops)    +0.477 ns        +0.507 ns
+C2 and C3 enables and address (12 flops)    +1.055 ns        +1.041 ns
+C4 enable and address (11 flops)            +1.441 ns        +1.438 ns
+first broadcast stage (33 flops)            +2.554 ns        +2.553 ns
+root gate enable, lanes                     +6.201 ns        +6.197 ns
+root gate enable, norm slices               +5.951 ns        +5.947 ns
+root gate enable, coefficient capture       +6.079 ns        +6.059 ns
 =========================================== ================ ================
+
+In runs r19 and r20 (release 1.0.2) the closest end had +0.430 ns and
++0.588 ns.
 
 In runs r13 and r14 (release 1.0.1) the closest end had +0.376 ns and
 +0.360 ns, and sign-off's own analysis gave the script's figures to the
@@ -241,9 +248,9 @@ picosecond. Release 1.0's table
 later standard-cell revision, which the script read then; on r11's database
 with the flow's files the script gives +0.307 ns.
 
-The root gates are clocked at 2.35 ns (lanes, norm) and 1.99 ns (coef),
-1.8 to 2.1 ns ahead of the flip-flops' mean of 4.12 ns (derated), which is
-why their enables have most of a cycle (r19 and r20 alike). The closest end is channel A's address
+The root gates are clocked at 2.40 ns (lanes, norm) and 2.00 ns (coef),
+1.8 to 2.2 ns ahead of the flip-flops' mean of 4.17 ns (derated), which is
+why their enables have most of a cycle (r21 and r22 alike). The closest end is channel A's address
 beside C0 and C1, the macros farthest from the sequencer. The bench's
 ``workload`` run compares every result with the cycle-stamped trace in both
 revisions (sign-off's bench check on r11 and r12).

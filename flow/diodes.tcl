@@ -1,9 +1,9 @@
 # Antenna diodes at the macros
-# The router's antenna check reads an SRAM pin's own gate and metal from its LEF only, and the
-# GDS then showed a net into an SRAM address pin over the limit (243 on Metal3 against 200, with
-# the macro's own wire holding up to 41% of it). Every macro input and every cell input that a
-# macro drives therefore gets an sg13g2_antennanp beside it before global routing, so that the
-# router joins the diode to the pin on the lowest metal, wherever the net itself goes.
+# The router's antenna check reads an SRAM pin's gate and metal from its LEF only, and the
+# macro's own wire can take up to 41% of the limit. Every macro input and every cell input that a
+# macro drives gets an sg13g2_antennanp beside it before global routing, so that the router joins
+# the diode to the pin on a low metal, wherever the net itself goes.
+
 # ORFS sources this hook inside a procedure, so the procedures below share globals.
 global diode_block diode_master diode_core
 set diode_block [ord::get_db_block]

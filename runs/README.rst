@@ -70,6 +70,14 @@ r20  ff7cf96 ECO on r19,    +0.412     0          +0.030     0          0 at    
              hold closure,                                               router              28 added, 8 removed; +2.481 ns
              sign-off                                                                        through the change
              (record)
+r21  ff7cf96 GDS, hold      +0.428     0          +0.034     0          0 at     679,883    diode beside every SRAM input and
+             closure,                                                    router              every cell input on an SRAM output
+             sign-off                                                                        (3,414); strict antenna check of
+             (record)                                                                        the GDS: 0 gates over the limit
+r22  ff7cf96 ECO on r21,    +0.428     0          +0.031     0          0 at     679,883    ECO script unchanged on the diode
+             hold closure,                                               router              base: 45 added, 11 removed against
+             sign-off                                                                        the closed base; strict antenna
+             (record)                                                                        check: 0 gates over the limit
 ==== ======= ============== ========== ========== ========== ========== ======== ========== ======================================
 
 Records: ``r01_first_placement.rst``, ``r02_first_route_attempt.rst``,
@@ -90,7 +98,9 @@ excerpts ``clock_tree_r13_cts``, ``clock_tree_r15_cts``,
 ``release_1.1_checks.txt`` and ``route_r15.png``) and the partial sign-off
 of r17 (``r17_partial.txt``), ``release_1.0.2.rst`` for runs r19 and r20
 (with ``release_1.0.2_signoff.txt``, ``release_1.0.2_checks.txt`` and
-``route_r19.png``, the closed base),
+``route_r19.png``, the closed base), ``release_1.0.3.rst`` for runs r21
+and r22 (with ``release_1.0.3_signoff.txt``, ``release_1.0.3_checks.txt``
+and ``route_r21.png``, the closed base),
 ``release_1.0.1_typ_power.txt`` for the typical corner of r13 and r14,
 ``views_models.rst`` for
 the timing models and ``views_manifest.rst`` for the view files of r11 and

@@ -8,10 +8,9 @@ mkdir -p "$work"
 fail() { echo "antenna_strict FAIL: $*"; exit 1; }
 
 # Stricter copy of the kit's deck
-# The kit's antenna.drc passes a net once any diffusion is on it, although a driver that only
-# a higher metal joins protects none of the lower layers, and it does not see the SRAMs' own
-# wire and gates as we route them. The copy drops the whole-net diode flag and counts a
-# diffusion only at the layers where it is already joined.
+# The kit's antenna.drc passes a net once any diffusion is on it, although a driver or diode
+# that only a higher metal joins protects none of the lower layers. The copy drops the whole-net
+# diode flag and counts a diffusion only at the layers where it is already joined.
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 test -f "$decks/antenna.drc" || fail "no antenna deck in $decks"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \

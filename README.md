@@ -11,29 +11,25 @@ clocked at 117.5 MHz, with an AHB-Lite port for the host and AXI4-Stream ports
 for pixels and results. Two revisions are delivered: the base, and an ECO in
 which a line's last pixels start a partial group at once (`eco/README.rst`).
 
-![units of the routed base, run r19](runs/route_r19_small.png)
+![units of the routed base, run r21](runs/route_r21_small.png)
 
-## Release 1.0.2
+## Release 1.0.3
 
-Release 1.0.2 mends the core reset (`runs/release_1.0.2.rst`). Before it, AHB
-writes that ended with OKAY in the first hclk cycles after `rst_n` fell were
-lost, and `rst_n` cleared the flip-flops that drive the mean and coefficient
-macros' enables, writes and addresses asynchronously, so a reset just before
-a table write's clk edge could leave a word neither old nor new. Now the core
-enters reset at the first clk edge after `rst_n` falls, the crossing keeps
-posted writes through a core reset and hands them to the core once it is out
-of it, and those macro pins change only at clk edges (`doc/interface.rst`,
-Resets; `doc/spec.rst`, Clocks, resets and modes). The bench checks both with zero-wait
-table writes cut by `rst_n` at random phases and with models of the two
-macros that fail on a pin change between clk edges (`tb/README.rst`).
+Every SRAM input and every cell input that an SRAM drives has an antenna
+diode beside it, placed before global routing (`flow/diodes.tcl`), because
+the router reads an SRAM pin's antenna figures from its LEF only and the
+kit's deck passes a net once any diffusion is on it.
+`scripts/antenna_strict.sh` checks each revision's GDS with a copy of the
+kit's deck that counts a diffusion only at the layers where it is joined,
+and finds no gate over the limit in r21 or r22. CI does not route, so it
+runs only that check's fault test (`make antenna-fault`), and `make checks`
+runs the check itself. The bench reads every register's reset value after
+core resets that find it set (`tb/README.rst`, Reset values). The run
+record is `runs/release_1.0.3.rst`.
 
-The base is built with release 1.0.1's flow, into run r19, and the ECO
-script runs again on it, into run r20. A new stage, the hold closure
-(`flow/close.mk`), then mends on each revision's routed database what the
-flow reads differently from sign-off: a hold miss of 23 ps at a port path
-and a scan chain's first flip-flop clocked 0.523 ns after the mean
-(`runs/release_1.0.2.rst`). Both revisions end SIGNOFF PASS in their
-record runs.
+The RTL is release 1.0.2's. The base is built from an empty folder, into run
+r21, and the ECO script runs on it, into run r22, each with the hold
+closure. Both revisions end SIGNOFF PASS in their record runs.
 
 Release 1.1, which rebuilt the clock tree for power, is on hold: its flow
 (with `flow/pre_grt.tcl` and its clock step) stands at commit 016b8df, with
@@ -41,10 +37,12 @@ runs r15 to r18 (`runs/release_1.1.rst`,
 `runs/r15_clock_tree.rst`), and it did not reach sign-off (r17 failed the
 clock-pin slew limit at one pin, 155 ps at typical, and the ECO on it, r18,
 ended at +0.153 ns against the release's +0.25 ns). Its power targets are not
-this release's; r19 has release 1.0.1's tree and power.
+this release's; r21 has release 1.0.1's tree and power.
 
-Earlier releases: 1.0.1 is commit 39f4d8e, runs r13 and r14, SIGNOFF PASS on
-both (`runs/release_1.0.1.rst`); 1.0 is commit 474b411, runs r11 and r12
+Earlier releases: 1.0.2 is commit e086571, runs r19 and r20, SIGNOFF PASS on
+both (`runs/release_1.0.2.rst`), which mended the core reset and added the
+hold closure (`flow/close.mk`); 1.0.1 is commit 39f4d8e, runs r13 and r14
+(`runs/release_1.0.1.rst`); 1.0 is commit 474b411, runs r11 and r12
 (`runs/release_1.0.rst`).
 
 ## RTL and outline
@@ -59,60 +57,71 @@ The outline is fixed: die 2,347.20 x 1,576.26 um (3,699,797 um2, within the
 locked goal of 3,699,000 to 3,700,000 um2), core 2,308.80 x 1,538.46 um,
 aspect 1.49. It was derived in run r03 before the freeze (`doc/spec.rst`).
 On the plan's basis (macros and cells at floorplan over the core) the RTL
-gives 54.0% in run r19, 1.0 point above the 53% target and within the
+gives 54.0% in run r21, 1.0 point above the 53% target and within the
 floorplan check's 3 points.
 
 ## Targets and results
 
 Every target is judged at the slow corner (1.08 V, 125 C) with 5% OCV, hold at
 the fast corner too. The sign-off figures are from the record run of each
-revision (`runs/release_1.0.2_signoff.txt`, recorded in `runs/signoff.csv`),
+revision (`runs/release_1.0.3_signoff.txt`, recorded in `runs/signoff.csv`),
 the others from the project's own scripts on the same databases (`make
-checks` and `make checks-eco`, excerpts in `runs/release_1.0.2_checks.txt`).
+checks` and `make checks-eco`, excerpts in `runs/release_1.0.3_checks.txt`).
 
-| target | specification | base, run r19 | ECO, run r20 |
+| target | specification | base, run r21 | ECO, run r22 |
 |---|---|---|---|
-| core clock | 117.5 MHz (8.51 ns), slow corner with OCV | met, setup slack +0.412 ns (sign-off) | met, +0.412 ns; +2.481 ns through the change (`eco_paths`) |
+| core clock | 117.5 MHz (8.51 ns), slow corner with OCV | met, setup slack +0.428 ns (sign-off) | met, +0.428 ns; +2.321 ns through the change (`eco_paths`) |
 | fabric clock | 62.5 MHz, asynchronous | met (sign-off) | met (sign-off) |
-| hold | 50 ps uncertainty, slow and fast corners | met, +0.030 ns worst, fast corner (sign-off) | met, +0.030 ns worst, fast corner (sign-off) |
-| clocks | clock-pin slew 150 ps at typical, port registers within 0.5 ns of the mean | met: 109 ps, spread 0.303 ns (sign-off, after the hold closure; 0.523 ns before it) | met: 109 ps, spread 0.313 ns (sign-off) |
-| electrical | Liberty's and the SDC's slew, capacitance and fanout | met; worst slew 0.443 ns at an SRAM input against 0.595 ns (sign-off) | met; worst slew 0.443 ns against 0.595 ns (sign-off) |
+| hold | 50 ps uncertainty, slow and fast corners | met, +0.034 ns worst, fast corner (sign-off) | met, +0.031 ns worst, fast corner (sign-off) |
+| clocks | clock-pin slew 150 ps at typical, port registers within 0.5 ns of the mean | met: 103 ps, spread 0.343 ns (sign-off) | met: 103 ps, spread 0.334 ns (sign-off) |
+| electrical | Liberty's and the SDC's slew, capacitance and fanout | met; worst slew 0.438 ns at an SRAM input against 0.595 ns (sign-off) | met; worst slew 0.435 ns against 0.595 ns (sign-off) |
 | throughput | 8 pixels in at most 10,000 cycles | 9,792 cycles a group (sign-off bench) | 9,792 on full lines (sign-off bench); a partial line costs a whole group |
-| size | about 32,000 cells (ceiling 64,000) | 37,118 cells after synthesis, 34,626 logic cells, 50,518 placed (sign-off) | 37,093 after synthesis, 50,560 placed (sign-off) |
+| size | about 32,000 cells (ceiling 64,000) | 37,118 cells after synthesis, 34,626 logic cells, 53,835 placed with 3,639 antenna diodes (sign-off) | 37,093 after synthesis, 53,872 placed (sign-off) |
 | outline | near 3:2 at 53% utilization | 2,347.20 x 1,576.26 um die (goal met, sign-off), 54.0% on the plan's basis (`floorplan_figures`) | same |
-| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | DRC 0 over the kit's 862 rules, the extra ones included; LVS clean, no antenna violation (sign-off) | DRC 0, LVS clean, no antenna violation (sign-off) |
-| IR drop | at most 3% per rail | 0.135% (1.46 mV) at slow (sign-off) | 0.136% (1.47 mV) at slow (sign-off) |
-| power | workload at the slow corner | 37.24 mW (sign-off) | 37.24 mW (sign-off) |
+| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | DRC 0 over the kit's 862 rules, the extra ones included; LVS clean, no antenna violation (sign-off); no gate over the antenna limit in the GDS (`antenna_strict`) | the same |
+| IR drop | at most 3% per rail | 0.131% (1.42 mV) at slow (sign-off) | 0.132% (1.43 mV) at slow (sign-off) |
+| power | workload at the slow corner | 37.30 mW (sign-off) | 37.31 mW (sign-off) |
 | scan | shift at 25 MHz on eight chains | shift simulation passes on all 8 chains (`scan_shift`) | passes on all 8 chains |
 | clock gating | at least 90% of flops gated | 96.4% (5,161 of 5,355, `gating_ratio`) | 96.4% (5,162 of 5,356) |
-| idle power | at most 15% of the workload's, slow corner | 14.13% (3.36 of 23.75 mW, `idle_power`); 14.34% typical, 14.47% fast | 14.13% (3.36 of 23.76 mW); 14.34% typical, 14.46% fast |
+| idle power | at most 15% of the workload's, slow corner | 14.22% (3.39 of 23.81 mW, `idle_power`); 14.42% typical, 14.55% fast | 14.21% (3.38 of 23.82 mW); 14.41% typical, 14.54% fast |
 | four-state reset | control outputs known after both resets | `reset_xcheck` passes (RTL) | - |
-| ECO | at most 150 cells added and 400 moved, clock tree and macros frozen | | 45 added, 12 removed, 7 resized, 2 moved against the closed base; frozen passes (sign-off) |
+| ECO | at most 150 cells added and 400 moved, clock tree and macros frozen | | 45 added, 11 removed, 8 resized, 3 moved against the closed base; frozen passes (sign-off) |
 
 ## Status
 
 Both revisions are signed off: the record runs (`signoff run
-signoff/asd_top.toml --record -j 6`, and the same with `-D variant=eco`, at
-commit 30b835d) ended SIGNOFF PASS, the base with 30 checks passed, the ECO
-with 31 (`runs/release_1.0.2_signoff.txt`). Their figures are in
-`runs/signoff.csv`. Nothing is open in `signoff/pending`.
+signoff/asd_top.toml --record -j 6` at commit 5e5759b, and the same with `-D
+variant=eco` at commit 78e8809) ended SIGNOFF PASS, the base with 30 checks
+passed, the ECO with 31 (`runs/release_1.0.3_signoff.txt`). Their figures are
+in `runs/signoff.csv`. Nothing is open in `signoff/pending`.
 
-Done for this release: the RTL mend with its review (`doc/design_review.rst`,
-Core reset) and its tests (`tb/README.rst`); the base rebuilt from an empty
-folder with release 1.0.1's flow (r19) and the ECO script on it (r20); the
-hold closure of both revisions (`flow/close.mk`); the hand-off views of both,
-committed in `views/`; the record runs (`runs/signoff.csv`); the project's
-own scripts on both closed databases (four-state reset, scan shift, gating,
-floorplan figures, clock insertion at three corners, idle power at three
-corners, sequencer loop, pins, timing models against flat timing at three
-corners). Bench, coverage and mutants ran in sign-off on the mended RTL
-(`tb/README.rst`), and the ECO's bench with `make eco-bench` (13 of 13 runs).
+Done for this release: the antenna diodes at the SRAMs (`flow/diodes.tcl`),
+the strict antenna check and its fault test, the bench's reset-value checks;
+the base built from an empty folder (r21) and the ECO script on it (r22),
+each with the hold closure; the hand-off views of both, committed in
+`views/`; the record runs; the project's own scripts on both closed
+databases (strict antenna check, four-state reset, scan shift, gating,
+floorplan figures, clock insertion and idle power at three corners,
+sequencer loop, pins, timing models against flat timing at three corners,
+paths through the ECO); sign-off's bench, coverage and mutants on the new
+bench, and the ECO's bench in sign-off (16 of 16); `.ci/run` in a new
+checkout with an empty HOME (9 of 9 steps).
 
 Not run for this release: a second clean build and `make compare`, `make
-release` (sign-off's release bars), and `.ci/run` itself.
+release` (sign-off's release bars), and `make eco-bench` with the long-line
+run.
 
 Weaknesses, listed:
 
+- The strict antenna check fails only above a ratio of 220, because its copy
+  of the deck counts metal that the kit's own deck credits to a diode. It
+  was not run on r19's GDS, so the finding of 243 on Metal3 there is not
+  reproduced by it. It takes 20 to 25 minutes a revision.
+- Runs from a random start state fail (`make random-start`, 8 of 16), and
+  no run of the sign-off list starts from one, so the power-on checks read
+  Verilator's zero start for the registers on gated clocks; later core
+  resets test their reset values (`tb/README.rst`). In Icarus the bench's
+  `reset_core` run fails in its table write bursts.
 - The bench cannot tell a COEF high half that the core took just before
   `rst_n` fell from one that waited in the crossing, so RTL that clears the
   staging register at the reset's assertion passes it (review fault 31,
@@ -123,29 +132,32 @@ Weaknesses, listed:
   listed with its reason in `tb/README.rst`. 12 and 102 are caught by the
   pixel-buffer read probes, which sign-off's bench may not bind, so they run
   in the own idle-power script on the routed netlist.
-- The bench's runs take 52 to 57 s in all, over the 40 s at which sign-off
-  notes that its gate-level and mutant runs slow down.
+- The bench's runs take 34 s in all on the base and 40 s on the ECO, where
+  sign-off notes that its gate-level and mutant runs slow down.
 - The hold closure (`flow/close.mk`) mends, on the routed database, what the
   post-route repair reads differently from sign-off: the repair picks the
   port budgets' reference register with both corners loaded. The repair
   itself is unchanged, so a later layout may again need the stage. The scan
   chains' heads are checked against the mean clock arrival only there; the
   chains' last flip-flops are not.
-- r19 was built once. Release 1.0.1 showed two clean builds of this flow
-  identical stage by stage; this release ran no second build, `make
-  release` or `make compare`.
-- The 147 delay cells ahead of the clock gates run while idle (0.64 mW of
-  the 3.36 mW idle standard-cell power at the slow corner, r19); the idle
-  ratio, 14.13%, is 0.87 points inside its 15% target.
+- r21 was built once, and a later commit changes a comment of
+  `flow/diodes.tcl`, so a build from it reruns the stages from the clock
+  tree on (`runs/release_1.0.3.rst`). Release 1.0.1 showed two clean builds
+  of this flow identical stage by stage; this release ran no second build,
+  `make release` or `make compare`.
+- The 148 delay cells ahead of the clock gates run while idle (0.65 mW of
+  the 3.39 mW idle standard-cell power at the slow corner, r21); the idle
+  ratio, 14.22%, is 0.78 points inside its 15% target.
 - The timing models match flat timing exactly for the specification's
   drivers (`sg13g2_buf_4`) and loads; a top with other drivers must time the
   block flat (`runs/views_models.rst`).
+- The abstract LEF carries no antenna figures, so the top must place diodes
+  at the block's pins (`doc/integration.rst`).
 - Sign-off checked no metal density (its own note). Its DRC ran the kit's
-  extra rules in these record runs (about two hours for the longest deck);
-  a `--release` run of over 10,000 cells leaves them out.
-- `.ci/run` itself was not run on these commits.
+  extra rules in these record runs (73 minutes on the base); a `--release`
+  run of over 10,000 cells leaves them out.
 
-Run records: `runs/release_1.0.2.rst`, `runs/release_1.1.rst` and
+Run records: `runs/release_1.0.3.rst`, `runs/release_1.0.2.rst`, `runs/release_1.1.rst` and
 `runs/r15_clock_tree.rst` (release 1.1, on hold), `runs/release_1.0.1.rst`,
 `runs/release_1.0.rst`, `runs/r09_r10_slow_corner.rst`, `runs/r08_eco.rst`,
 `runs/r07_repair_parasitics.rst` and earlier ones listed in `runs/README.rst`.
@@ -199,7 +211,11 @@ from an empty folder and a record run 78 minutes for each revision, the two
 side by side (`runs/release_1.1.rst`). In release 1.0.2, the flow from an
 empty folder to both revisions' databases took about 2 h 25 min at eight
 threads beside other work, and the hold closure about 25 minutes a
-revision (`runs/release_1.0.2.rst`). `make compare OTHER=<build folder>` compares
+revision (`runs/release_1.0.2.rst`). In release 1.0.3, the base flow took 79
+minutes from an empty folder to its GDS at eight threads (its clock-tree
+stage started three times), the ECO script 28 minutes, the hold closure 15
+minutes for the base and 11 for the ECO, and each record run about 75
+minutes, the two side by side (`runs/release_1.0.3.rst`). `make compare OTHER=<build folder>` compares
 this build with another, stage by stage (`scripts/compare_builds.sh`).
 
 ## Layout of the repository

@@ -107,6 +107,8 @@ step  commit     command                                              start, end
 7     78e8809    ``signoff run ... -D variant=eco --record -j 6``     18:18 - 19:32 74 min
 8     52bf6d5    ``.ci/run`` in a new checkout with an empty build    18:38 - 19:00 22 min
                  folder and an empty HOME: 9 of 9 steps passed
+9     dd8d395    ``make -f eco/eco.mk eco-bench``: 13 of 13 runs,     19:35 - 19:40 5 min
+                 ``eco_lines`` included
 ===== ========== ==================================================== ============= =========
 
 Steps 2, 3, 4 and 6 ran on a working tree whose flow, checks and ECO RTL patch

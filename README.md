@@ -104,12 +104,12 @@ databases (strict antenna check, four-state reset, scan shift, gating,
 floorplan figures, clock insertion and idle power at three corners,
 sequencer loop, pins, timing models against flat timing at three corners,
 paths through the ECO); sign-off's bench, coverage and mutants on the new
-bench, and the ECO's bench in sign-off (16 of 16); `.ci/run` in a new
-checkout with an empty HOME (9 of 9 steps).
+bench, the ECO's bench in sign-off (16 of 16) and `make eco-bench` (13 of
+13 runs, the long-line run included); `.ci/run` in a new checkout with an
+empty HOME (9 of 9 steps).
 
-Not run for this release: a second clean build and `make compare`, `make
-release` (sign-off's release bars), and `make eco-bench` with the long-line
-run.
+Not run for this release: a second clean build and `make compare`, and
+`make release` (sign-off's release bars).
 
 Weaknesses, listed:
 
